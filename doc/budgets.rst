@@ -1,0 +1,152 @@
+Musselshell-EC budgets
+======================
+
+The core processes every channel once in a frame of 13,000 cycles of the 104 MHz clock, and every memory read is captured
+beside the macro in the cycle after it is issued. The budgets below follow from these two rules, from the kit's views and
+from the port requirements. Figures marked as estimates rest on planning figures rather than a run.
+
+Frame cycle budget
+------------------
+
+A frame starts with the sweep, one cycle for each of the 32 channels. The turns follow back to back, each
+``TURN = 512/LANES + 8`` cycles long. The canceller's drain of the last turn and the suppressor's work on the last
+channel make up the tail.
+
+The suppressor must finish one channel's block within 8 x 136 = 1,088 cycles, the spacing of the four channels that have a
+block in the same frame at four lanes. Blocks then never queue, and the tail after the last residual is at most one block
+and one level-controller step.
+
+======================================== ================ ================
+cycles from ``frame_start``              LANES = 4        LANES = 2
+======================================== ================ ================
+sweep                                    32               32
+32 turns                                 4,352            8,448
+drain of the last turn, about            10               10
+last block, at most                      1,088            1,088
+level control and Sout write, about      10               10
+end of processing                        5,492            9,588
+margin against 13,000                    7,508            3,412
+======================================== ================ ================
+
+The drain, the block length and the last step are estimates until the bench reports ``FIGURE frame_cycles`` at full load.
+Note that 13,000 cycles take 124.995 us, 5 ns less than the frame of 1,024 periods of ``tdm_clk``. The frame's Sout and
+Rout words must be written before the next frame pulse takes the buffer, and ``frame_start`` comes about three core
+cycles after that pulse, so the usable limit is about 12,995 cycles.
+
+Memory maps
+-----------
+
+Every channel's state fits its words, as the table shows. Addresses are those of the specification, section Memories.
+
+========================= ================================================ ================ ==========
+macro                     state of one channel                             words            use
+========================= ================================================ ================ ==========
+``coef_b[0..3]_lo/_hi``   512 taps x 16 bits = 8,192 bits, half in lo,     128 of the 1,024 100%
+                          half in hi (32 bits a word each)                 of its bank
+``hist[0..1]``            512 codes x 8 bits = 4,096 bits                  64 of the 1,024  100%
+                                                                           of its macro
+``ana``                   ``Eb`` and ``Xb``, 2 x 32 samples x 16 bits       16 of 32         50%
+``syn``                   ``O`` 8, ``Q`` 2, ``Se`` 4, ``Sx`` 4, ``C`` 4,    24 of 32         75%
+                          gain word 1, level state 1
+========================= ================================================ ================ ==========
+
+A bank holds eight channels (``channel[4:3]`` selects the bank, ``channel[2:0]`` and ``tap[8:2]`` the word) and a
+history macro sixteen. The coefficient and history macros are exactly full, and every one of their words is written in a
+channel's fresh turn.
+
+Macro path timing
+-----------------
+
+The read path from a macro to its capture register binds. At the slow corner the clock-to-output of ``A_DOUT`` is
+7.48 ns for the 2P macro and 7.35 ns for the 1P macro, and the capture register (``sg13g2_sdfrbpq_1``) needs about 0.4 ns
+of setup at the slews expected there.
+
+========================================= ============== ==============
+read path at slow                         2P (ns)        1P (ns)
+========================================= ============== ==============
+period                                    9.615          9.615
+setup uncertainty                         -0.300         -0.300
+clock-to-output with 5% derate            -7.854         -7.718
+capture register setup, estimate          -0.400         -0.400
+left for wire and clock skew              1.061          1.197
+required setup slack                      -0.500         -0.500
+left for wire and clock skew at the bar   0.561          0.697
+========================================= ============== ==============
+
+The capture register is therefore placed in front of the macro's pins, and the macro and its capture registers hang on
+the same branch of the clock tree. The macros' input setup times at slow are under 0.9 ns for enables and negative for
+address and data, so the register-to-macro paths have several nanoseconds to spare. The BIST ports are separate macro
+pins, so BIST adds no logic to either path.
+
+Double-talk path
+----------------
+
+The adapt decision for a channel must be enabled within six cycles of its turn start, the ``syn`` read included. The path
+runs from the ``syn`` pins at the west end of channel N to the write-back stage in channel S, about 1,500 um across and
+770 um down through the bridge.
+
+======= ========================================================= ===========================
+cycle   work in the cycle                                         distance covered
+======= ========================================================= ===========================
+0       ``syn`` read from registered address and enable           at the macro
+1       macro clock-to-output into the capture register           at the macro
+2       sum of 16 four-bit gains, compare, hold-off and recovery  beside ``syn``
+        counters, decision registered
+3       transport register                                        about 1,100 um
+4       transport register                                        about 1,200 um
+5       decision joins the channel's words at the write-back      in channel S
+======= ========================================================= ===========================
+
+The heaviest logic cycle is cycle 2, an eight-bit adder tree of depth four and an 11-bit counter, well within one cycle.
+A repeated wire of 1.2 mm on Metal3 or Metal4 at slow is expected to take a fraction of a cycle. The distances and this
+wire delay are estimates until placement. The first write-back of word 0 follows in cycle 6.
+
+Port budgets
+------------
+
+Inputs must be valid 45% of the period after the launching edge and held 2 ns. Outputs must be valid 12 ns after the
+launching edge into 10 pF. All delays are at the pins against the rising edge of the interface's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - period (ns)
+     - input max (ns)
+     - input min (ns)
+     - output max (ns)
+   * - ``tdm_fs``, ``tdm_rin``, ``tdm_sin``, ``tdm_sout``, ``tdm_rout``
+     - ``tdm_clk``
+     - 122.07
+     - 0.45 x 122.07 = 54.93
+     - 2.0
+     - 122.07 - 12 = 110.07
+   * - ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
+     - ``spi_sclk``
+     - 50.0
+     - 0.45 x 50 = 22.5
+     - 2.0
+     - 50 - (25 + 12) = 13.0, because MISO is launched on the falling edge
+   * - ``irq``, ``bist_fail``
+     - ``clk``
+     - 9.615
+     -
+     -
+     - 9.615 - 12 = -2.385
+   * - ``scan_in*``, ``scan_out*``
+     - ``clk`` in shift
+     - 40.0
+     - 0.45 x 40 = 18.0
+     - 2.0
+     - 40 - 12 = 28.0
+
+Minimum output delays are 0 ns. The negative output delay of ``irq`` and ``bist_fail`` means that their required time
+falls 12 ns after the launching edge, in the next core cycle. The limits file cannot hold a negative output delay, so
+only the project's constraints carry these two budgets.
+
+Core and die size
+-----------------
+
+The core and die sizes follow from the 52% utilization rule and the macro rows. They are derived in the floorplan
+document (section Core and die size).

@@ -1,0 +1,148 @@
+Musselshell-EC clocking
+=======================
+
+The core, the BIST engine and the core halves of the frame buffers run on ``clk``. The TDM port's serial side runs on
+``tdm_clk`` and the SPI slave's shift logic on ``spi_sclk``. The three clocks come from their own pads and are asynchronous
+to each other in operation. In test mode the two interface clocks are replaced by ``clk`` through test clock muxes, so
+that one clock drives every flip-flop.
+
+Clocks
+------
+
+=============== =================== ================================================ ===============
+clock           source              period                                           relation
+=============== =================== ================================================ ===============
+``clk``         pad ``clk``         9.615 ns (104 MHz), 40 ns in scan                core, BIST
+``tdm_clk``     pad ``tdm_clk``     122.07 ns (8.192 MHz)                            asynchronous
+``spi_sclk``    pad ``spi_sclk``    50 ns or longer (20 MHz at most), runs only      asynchronous
+                                    while ``spi_cs_n`` is low
+=============== =================== ================================================ ===============
+
+Modes
+-----
+
+============ ======================================== ================================== ===========================
+mode         clocks                                   held                               status
+============ ======================================== ================================== ===========================
+``func``     ``clk``, ``tdm_clk``, ``spi_sclk``       ``test_mode`` 0, ``scan_en`` 0     in the constraints
+``bist``     as ``func``                              ``test_mode`` 0, ``scan_en`` 0,    in the constraints
+                                                      BIST running
+``shift``    ``clk`` at 40 ns, into every domain      ``test_mode`` 1, ``scan_en`` 1     in the constraints
+             through the test clock muxes
+capture      ``clk`` at 40 ns, into every domain      ``test_mode`` 1, ``scan_en`` 0     planned
+             through the test clock muxes
+============ ======================================== ================================== ===========================
+
+In capture the three domains are synchronous to each other, and the functional paths between them, which are false in
+``func``, become real single-cycle paths at 40 ns. None of the other modes times them, so a capture mode is planned in
+the constraints and in sign-off. Capture pulses are applied at the shift rate of 25 MHz, and the capture mode is timed
+at 40 ns.
+
+Test clock muxes
+----------------
+
+Two ``ec_clock_mux`` instances select the clock of the interface domains.
+
+================= ============== ============ ===============
+domain            ``clk_func``   ``clk_test`` select
+================= ============== ============ ===============
+TDM serial side   ``tdm_clk``    ``clk``      ``test_mode``
+SPI slave         ``spi_sclk``   ``clk``      ``test_mode``
+================= ============== ============ ===============
+
+``test_mode`` is static in every mode, so the mux never switches while a clock runs. The core clock has no mux. The scan
+chains pass from one clock tree to another through a lockup latch (``sg13g2_dllrq_1``), because the muxed trees are
+balanced separately from the core tree.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-stage reset synchroniser (``ec_reset_sync``) in each
+domain that has a free-running clock. In test mode every synchroniser passes ``rst_n`` straight through, so that the
+tester controls the reset.
+
+========================== ==================================== =================================================
+domain                     reset source                         release
+========================== ==================================== =================================================
+core                       ``rst_n``                            ``ec_reset_sync`` on ``clk``, two cycles
+TDM serial side            ``rst_n`` or ``CONTROL`` bit 0       ``ec_reset_sync`` on ``tdm_clk`` inside
+                                                                ``ec_tdm_port``, two cycles
+SPI bit counter and shift  ``spi_cs_n`` high, except in test    at the first ``spi_sclk`` edge of a transfer
+                           mode
+SPI handshake toggles      core reset                           with the core reset
+core datapath              ``CONTROL`` bit 1                    held while the bit is set
+========================== ==================================== =================================================
+
+``rst_n`` must be low for at least 500 ns with ``clk`` and ``tdm_clk`` running. This covers two ``tdm_clk`` periods for
+the TDM synchroniser (244 ns) with margin, and many more cycles than the core pipelines need. The SPI side has no
+synchroniser, because ``spi_sclk`` stops between transfers and could never release it. Its bit counter and shift register
+are therefore cleared by ``spi_cs_n`` high, and the toggles that it shares with the core are reset from the core side.
+``CONTROL`` bit 0 drives the TDM domain's asynchronous reset straight from a core register output, which must not be
+moved behind logic, to avoid glitches on the reset.
+
+Clock gates
+-----------
+
+Every register group is behind an ``ec_clock_gate`` (``sg13g2_slgcp_1``) whose enable is high only while the group works.
+Its test enable is ``test_mode``, so every gate is open in scan.
+
+============================================= ================================================= =================
+register group                                gate open while                                   clocked in idle
+============================================= ================================================= =================
+tap lanes and their accumulators              a turn or its drain runs                          no
+bank capture, address and write registers     the bank is read or written                       no
+history aligner                               a pass runs                                       no
+error, step and power (groups of eight)       a turn of a channel in the group, or its divide   no
+suppressor datapath                           a block or a sample step runs                     no
+level controller                              a sample step runs                                no
+core half of the Sout and Rout buffers        the sweep or a Sout write                         32 cycles a frame
+TDM frame buffers (``tdm_clk``)               a code of the slot group is received or sent      one cycle a slot
+register file                                 an SPI write is applied                           no
+BIST engine                                   a run                                             no
+sequencer turn state                          the frame's processing                            32 cycles a frame
+============================================= ================================================= =================
+
+Only the synchronisers, the frame detector, the sequencer's frame state and the gate enables themselves run ungated.
+
+Idle power
+----------
+
+With every channel disabled and frames running, standard-cell power must stay within 15% of the sustained full-load
+figure. The full-load figure is estimated at 20 to 25 mW, so the idle budget is 3.0 to 3.75 mW. At about 3 uW for each
+flip-flop clocked at 104 MHz, clock share included, the budget allows about 1,000 flip-flops clocked in every cycle.
+
+In idle a frame consists of the 32-cycle sweep, so the gated groups above open for well under 1% of the cycles. The
+ungated flip-flops (synchronisers, frame detector, sequencer frame state) number about 150 in the core domain, and the
+TDM serial side runs about 50 at 8.192 MHz, equal to 4 at 104 MHz. With the core clock trunk up to the gates this gives
+about 1 mW, roughly 5% of full load. These counts are estimates. The first synthesis counts the flip-flops clocked in
+idle, and the idle-power script gives the figure from the bench's idle run.
+
+Clock-domain crossings
+----------------------
+
+============================ ======================== =========================================================
+crossing                     signals                  scheme
+============================ ======================== =========================================================
+TDM to core, frame           frame toggle             ``ec_sync`` on ``clk`` and an edge detector give
+                                                      ``frame_start``. After a reset of either side the detector
+                                                      loads the toggle without a start.
+TDM to core, data            Rin and Sin held buffer  double buffer swapped at the frame pulse, read by the core
+                                                      while the toggle says it is held (until the next pulse)
+core to TDM, data            Sout and Rout core half  written by the core during the frame, taken by the TDM side
+                                                      at the next frame pulse, held since the last write
+SPI to core, access          request toggle, held     the SPI side holds address and data in a register that
+                             address and data         ``spi_cs_n`` does not clear, then toggles the request.
+                                                      ``ec_sync`` on ``clk``. A write takes effect within eight
+                                                      core cycles of the 24th ``spi_sclk`` edge.
+core to SPI, read data       acknowledge toggle,      the core holds the read value from the access until the
+                             held read value          next read, and the dummy byte gives the SPI side 400 ns at
+                                                      20 MHz before it loads the value
+core to TDM, configuration   ``slot_map``, ``law``    static. They may be changed only while ``CONTROL`` bit 0
+                                                      holds the TDM port in reset.
+core to TDM, reset           ``CONTROL`` bit 0        asynchronous assertion, release through ``ec_reset_sync``
+                                                      on ``tdm_clk``
+============================ ======================== =========================================================
+
+The core must finish reading the Rin and Sin buffer and writing the Sout and Rout half before the next frame pulse, which
+is what the frame cycle budget guarantees. A frame that runs over sets ``FRAME_OVERRUN``, and its late codes are not
+guaranteed.

@@ -1,0 +1,198 @@
+Musselshell-EC floorplan
+========================
+
+The die is one flat level. Twelve SRAM macros stand in four rows of three, with their pins facing two horizontal logic
+channels, and a vertical bridge between the lo and hi macros of each coefficient bank joins the two channels. The pad
+ring carries twelve pads on each side. Figures marked as estimates rest on planning figures, chiefly a cell area of 0.85 to
+0.9 mm2, and will be replaced by those of the first synthesis and the first full pass.
+
+Macros
+------
+
+The sizes and pins below are taken from the kit's LEF views.
+
+================================== ==================== ================================================================
+macro                              size (um)            pins
+================================== ==================== ================================================================
+RM_IHPSG13_2P_1024x32_c2_bm_bist   685.49 x 385.37      signal pins on Metal2 along the bottom edge (R0), obstructions
+                                                        on Metal1 to Metal4 over the whole outline
+RM_IHPSG13_1P_1024x64_c2_bm_bist   784.48 x 336.46      as above
+================================== ==================== ================================================================
+
+Both macros bring ``VDD!``, ``VDDARRAY!`` and ``VSS!`` out as upright Metal4 stripes over their full height. Over a macro
+only Metal5 (horizontal) is free for signals, so no signal can cross a row except through the bridge.
+
+Rows and orientation
+--------------------
+
+The macros are never rotated, so their pin edges stay horizontal and their Metal4 supply stripes stay upright under the
+Metal5 straps. A row is 385.37 um high, set by the two-port macros. Every macro is aligned to the far edge of its row,
+which leaves the pin edge of each 1P macro 48.91 um back from the channel. The pocket in front of those pins belongs to the
+channel and holds that macro's capture registers.
+
+================ ============ ============================================================================
+row, from north  orientation  west to east
+================ ============ ============================================================================
+R1               R0, pins S   ``ana``, ``coef_b2_lo``, bridge, ``coef_b2_hi``
+channel N                     suppressor and level controller, double talk and sequencer, registers, BIST
+                              controller, TDM port at the west end, bank 2 and 3 capture registers with
+                              their 2:1 read mux, bank 2 and 3 address and write registers
+R2               MX, pins N   ``syn``, ``coef_b3_lo``, bridge, ``coef_b3_hi``
+R3               R0, pins S   ``hist0``, ``coef_b0_lo``, bridge, ``coef_b0_hi``
+channel S                     tap lanes on both sides of the bridge, final read mux, write-back drivers,
+                              history aligner, bank 0 and 1 capture, address and write registers
+R4               MX, pins N   ``hist1``, ``coef_b1_lo``, bridge, ``coef_b1_hi``
+================ ============ ============================================================================
+
+R1 is placed against the north core edge and R4 against the south core edge, and R2 and R3 stand back to back. The west
+and east macros of every row are flush with the core's west and east edges, so that no narrow strip without taps or
+access is left beside them. A placement halo of 10 um is kept on every macro edge that faces a channel or the bridge, and
+none on edges that touch the core boundary or another macro.
+
+Core and die size
+-----------------
+
+The core width is the row width, 784.48 + 2 x 685.49 + 100 = 2,255.46 um, rounded up to the site grid of 0.48 um, which
+gives 2,255.52 um. The core height is four rows and two channels, 4 x 385.37 + 2h = 1,541.48 + 2h.
+
+The standard cells must fill 52% of the area that the macros and their halos leave free. That free area consists of the
+following parts.
+
+============================================ =================== =================================================
+part                                         area (um2)          derivation
+============================================ =================== =================================================
+channels                                     2,255.52 x 2h       full core width
+pockets in front of the 1P pins              153,476             4 x 784.48 x 48.91
+bridge                                       154,148             100 x 4 x 385.37
+halos on pin edges                           -86,218             4 x (784.48 + 2 x 685.49) x 10
+halos on bridge edges                        -30,830             2 x 4 x 385.37 x 10
+============================================ =================== =================================================
+
+With the cell area estimate of 0.9 mm2 the free area must be 0.9 / 0.52 = 1.731 mm2, so 2h = (1,730,769 - 190,576) /
+2,255.52 = 682.9 um. Each channel is rounded up to 91 rows of 3.78 um, 343.98 um.
+
+================================ ========================= =====================================
+result                           value                     basis
+================================ ========================= =====================================
+core                             2,255.52 x 2,229.44 um    estimate
+free area                        1.742 mm2                 estimate
+utilization of the free area     48.8 to 51.7%             cell area 0.85 to 0.9 mm2, estimate
+die                              2,980 x 2,980 um          estimate
+cell area from first synthesis   not yet available
+================================ ========================= =====================================
+
+Each side of the die carries, from the die edge inward, 70 um for the seal ring, the 70 um bond pads, the 180 um pad cells
+and about 40 um for the core ring and the pad signals' entry into the core. The die is therefore 2,255.52 + 2 x 360 =
+2,975.5 um at least, and 2,980 um square is used. Between the corner cells each pad row is 2,980 - 2 x 140 - 2 x 180 =
+2,340 um long, of which the twelve pad cells take 960 um, so the die is set by the core and never by the pads.
+
+Bridge track budget
+-------------------
+
+The bridge is the only path between channel N and channel S. Signals run through it upright on Metal2 and Metal4, both at a
+pitch of 0.48 um, and the segment through R2 and R3 carries every net that passes between the channels. The segments
+through R1 and R4 carry only the north and south pads' nets into their channels.
+
+======================================================================= ======
+supply in a 100 um bridge                                               tracks
+======================================================================= ======
+Metal2 and Metal4, 208 each                                             416
+less one TopMetal1 strap pair with its via stacks, 12 on each layer     392
+after the global-route adjustment of 0.65 on Metal2 and 0.15 on Metal4  235
+======================================================================= ======
+
+The demand below is counted from the module port lists, with each unit in the channel of the table above and the south
+BIST generator placed in channel S.
+
+=================================================================== ========= ======
+group                                                               direction nets
+=================================================================== ========= ======
+read bus of banks 2 and 3 after their own mux                       N to S    64
+turn inputs of the canceller, ``turn_start`` to ``frame_count``     N to S    33
+frame parameters ``turn_mu``, ``turn_delta`` and ``turn_floor``     N to S    48
+adapt decision (``adapt_valid``, ``adapt``)                         N to S    2
+BIST start and background                                           N to S    4
+clock trunk, resets, ``test_mode``, ``scan_en``, scan chain links   both      9
+write-back bus of banks 2 and 3 with its write enable and valid     S to N    66
+residual to the suppressor (``res_*``)                              S to N    40
+``p_active``                                                        S to N    32
+canceller idle                                                      S to N    1
+south BIST mismatch bits and done                                   S to N    7
+total                                                                         306
+=================================================================== ========= ======
+
+The plan's figure of about 150 nets counted only the buses, a few controls and the BIST signals. With the port lists as
+they stand, the 100 um bridge carries 306 nets on 235 tracks (130%), and global routing will overflow there. A bridge of
+160 um gives (333 - 12) x 1.2 = 385 tracks, a use of 79%, and widens the core and the die by 60 um (die 3,040 um).
+This must be settled before the first full pass. The global route of that pass is the check that covers it, and it must
+show no overflow in the bridge.
+
+Pin edges and logic placement
+-----------------------------
+
+Every macro output is captured by a register beside its pins. The read path leaves little for wire, so the capture
+registers of each macro are placed in the channel directly in front of that macro's pins, and its address, enable and
+write registers with them. The bank 2 and 3 read mux sits in channel N next to the bridge's north mouth, so that one
+registered 64-bit bus enters the bridge. The lanes sit in channel S on both sides of the bridge's south mouth, and the
+history aligner lies between ``hist0`` and ``hist1``, whose pins face channel S from R3 and R4. The double-talk decision
+starts beside the ``syn`` pins at the west end of channel N and reaches the lanes through its transport registers.
+
+The TDM port and the level controller sit at the west end of channel N, beside the west pads. The registers and the BIST
+controller sit below the north pads' entry at the bridge's north end, and the clock and reset nets enter channel S
+through the bridge's south end from the mid-edge south pads. The east pads (scan) enter both channels at their east ends.
+
+Pad ring
+--------
+
+The pads, their cells and their order are listed in the pad list. Each side holds twelve pad cells of 80 x 180 um at a
+pitch of 180 um, centred on the side, with a corner cell of 180 x 180 um at each corner. An I/O filler is placed between
+every two pads, because some of the kit's supply pads break its rules where they abut another pad. Each pad cell carries a
+70 x 70 um bond pad on its outer edge.
+
+Power grid
+----------
+
+The core supply enters through the eight VDD and eight VSS pads, two of each on every side. The I/O supply (four
+``iovdd`` and four ``iovss`` pads) stays in the pad ring.
+
+=============== ============ =========================================================================================
+layer           direction    use
+=============== ============ =========================================================================================
+TopMetal1       upright      core ring (5 um) and core straps of 2.2 um at a pitch of 75.6 um, one strap pair
+                             centred on the bridge
+TopMetal2       across       core ring (5 um) and core straps of 2.2 um at a pitch of 75.6 um
+Metal5          across       straps over each macro row, joined to the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and
+                             ``VSS!`` stripes below and to the TopMetal1 straps above
+Metal1          across       standard-cell rails, joined to TopMetal1 by via stacks
+=============== ============ =========================================================================================
+
+``VDD!`` and ``VDDARRAY!`` both connect to VDD. Signals use Metal1 to Metal5, so the Metal5 macro straps are kept to the
+width that the macros' current needs and leave the rest of Metal5 over the rows to signals.
+
+IR-drop budget
+--------------
+
+Static IR drop must stay within 3% on each rail (VDD and VSS). The design is flat, so this one level takes the whole 3%.
+The share below is a planning budget for each part of the path from the pads.
+
+========================================== ========== =============
+part of the supply path                    share      at 1.08 V
+========================================== ========== =============
+pad cells and core ring                    0.8%       8.6 mV
+TopMetal1 and TopMetal2 mesh               1.0%       10.8 mV
+Metal5 macro straps and their vias         0.6%       6.5 mV
+Metal1 rails and via stacks                0.6%       6.5 mV
+total                                      3.0%       32.4 mV
+========================================== ========== =============
+
+The supply current is estimated at 50 mA at full load. This takes 20 to 25 mW for the standard cells and about 27 mW for
+the macros while a pass runs. The macro figure takes the kit's access energies at typical (48 pJ for a 2P read, 59 pJ for
+a 2P write, 92 pJ for a 1P read) and two coefficient reads, two write-backs and half a history read per cycle. Both
+figures are estimates.
+
+Spread evenly over the core (about 10 mA/mm2), this current gives a TopMetal1 strap fed from both ends a drop of about
+4.5 mV at the centre of the core, and the two mesh directions together about half of that, well within the mesh share.
+The lanes draw several times the average density, so the mesh share leaves room for a local factor of four. Each VDD pad
+carries about 6.3 mA. A TopMetal1 strap carries under 1 mA against its DC limit of 33 mA (15 mA/um at 2.2 um), and a
+Metal1 rail a few microamperes against 0.44 mA. The first limits to check in the sign-off current files are therefore the
+Via4 and TopVia1 cuts on the macro straps (0.4 and 1.4 mA per cut).
