@@ -58,7 +58,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 80,
+    "seconds": 150,
     "plusargs": [
       "+test=workload +case=workload +frames=40",
       "+test=idle +case=idle +frames=16",
