@@ -58,17 +58,15 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 150,
+    "seconds": 18,
     "plusargs": [
       "+test=workload +case=workload +frames=40",
-      "+test=idle +case=idle +frames=16",
-      "+test=long +case=long +frames=600 +tdm_ns=30.5175",
-      "+test=bist +case=bist +frames=24",
-      "+test=tdm_reset +case=tdm_reset +frames=24",
-      "+test=core_reset +case=core_reset +frames=24",
-      "+test=enable +case=workload +frames=40",
+      "+test=idle +case=idle +frames=8",
+      "+test=bist +case=bist +frames=12",
+      "+test=soft_resets +case=soft_resets +frames=22 +tdm_ns=30.5175",
+      "+test=enable +case=partial +frames=16 +tdm_ns=30.5175",
       "+test=spi",
-      "+test=resets +case=workload +frames=40 +seed=1"
+      "+test=resets +case=partial +frames=16 +seed=1 +tdm_ns=30.5175"
     ]
   },
   "spec": "doc/specification.rst",

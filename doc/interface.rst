@@ -47,8 +47,8 @@ impedance, so several devices can share a highway. The output enable follows the
 
 Codes received in frame ``f`` (from frame pulse ``f`` to frame pulse ``f+1``) are handed to the core at frame pulse
 ``f+1`` and processed in that frame, and their Sout and Rout codes are transmitted in frame ``f+2``. The pulse must recur
-every 1,024 bit periods. Until the first processed frame after a reset, mapped slots carry the silence code of the
-channel's law.
+every 1,024 bit periods. After a reset the frame that begins at the first pulse is not driven, and until the first
+processed frame is sent the mapped slots carry the silence code of the channel's law.
 
 SPI
 ---
@@ -63,7 +63,9 @@ The first byte is ``{read, address[6:0]}``.
   the address byte, so the dummy byte gives the core 400 ns at 20 MHz. A read of an address that a write just before
   changed returns the new value.
 
-``spi_cs_n`` high clears the slave's bit counter and shift register at once, except in test mode. ``spi_miso`` is in
+The register is read in the core after the eighth rising edge of a read and written after the 24th of a write. Outside
+the data bytes of a read, ``spi_miso`` is driven low while ``spi_cs_n`` is low. ``spi_cs_n`` high clears the slave's bit
+counter and shift register at once, except in test mode. ``spi_miso`` is in
 high impedance while ``spi_cs_n`` is high. Between transfers ``spi_cs_n`` stays high for at least 100 ns.
 
 Registers
@@ -79,7 +81,8 @@ address   name             access reset     fields
 0x01      ``CONTROL``      RW     0x0000    bit 0 TDM port reset, bit 1 core datapath reset, bit 4 interrupt enable
                                             for BIST done, bit 5 interrupt enable for frame overrun
 0x02      ``BIST_START``   WO     0         writing bit 0 as 1 requests a BIST run
-0x03      ``STATUS``       RO     0         bit 0 BIST busy, bit 1 BIST done, bit 2 BIST fail, bit 3 frame overrun,
+0x03      ``STATUS``       RO     0         bit 0 BIST busy, bit 1 BIST done (cleared by a ``BIST_START`` write),
+                                            bit 2 BIST fail, bit 3 frame overrun (the flag of ``IRQ_STATUS`` bit 1),
                                             bit 4 BIST request pending
 0x04      ``IRQ_STATUS``   RW1C   0         bit 0 BIST done, bit 1 frame overrun; ``irq`` is high while an enabled
                                             bit is set
@@ -109,6 +112,7 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released through a reset synchroniser in the core and TDM domains. It must be
 low for at least 500 ns with ``clk`` and ``tdm_clk`` running. The first SPI transfer may start 100 ns after ``rst_n``
-rises. The TDM port and core datapath resets (``CONTROL`` bits 0 and 1) hold their logic in reset while set. After a TDM
+rises. While ``rst_n`` is low, ``tdm_sout``, ``tdm_rout`` and ``spi_miso`` are in high impedance, ``irq`` and
+``bist_fail`` are low, and no SPI transfer is accepted. The TDM port and core datapath resets (``CONTROL`` bits 0 and 1) hold their logic in reset while set. After a TDM
 port reset the first frame pulse starts reception, and the second hands a whole received frame to the core. After a core
 datapath reset every channel is fresh.

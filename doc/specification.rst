@@ -29,7 +29,10 @@ registers                     ``ec_spi_regs``           SPI mode 0 slave and the
 BIST                          ``ec_bist``               march test of all twelve macros through their BIST ports
 ============================= ========================= ==========================================================
 
-``LANES`` is a parameter of ``ec_canceller`` and ``musselshell`` (2 or 4, default 4). It is the only sizing parameter.
+``LANES`` is a parameter of ``ec_canceller`` and ``musselshell`` (2 or 4). It is the only sizing parameter. The
+default is 2, the lane count that comes nearest the planned 32,000 cells (first synthesis: 40,550 cells at two lanes
+and 50,589 at four, with the hierarchy kept). At two lanes the lo and hi macros of a bank are read in turn, and the
+read and write-back buses carry 32 bits.
 
 Frame schedule
 --------------
@@ -48,7 +51,7 @@ turn and every channel's Sout carries its Sin code.
 After the canceller has finished a channel's turn, the suppressor processes the channel's residual. The frame's processing
 ends when the last turn and the suppressor's last channel have finished and the last Sout word is written. The number of
 core cycles from ``frame_start`` to that point is reported in ``FRAME_CYCLES``. At four lanes and full load it is
-``32 x 136`` plus the suppressor's tail, well under 13,000. A ``frame_start`` that arrives before the end of processing sets
+``32 x 264`` plus the sweep and the suppressor's tail, about 10,000 at two lanes and 7,400 at four. A ``frame_start`` that arrives before the end of processing sets
 ``FRAME_OVERRUN`` and is processed once the current frame has ended.
 
 BIST runs and resets in the frame schedule
@@ -165,6 +168,39 @@ channel has a hold-off counter ``H`` (11 bits) and a recovery counter ``R`` (9 b
 The recovery lets an echo path change, which looks like double talk to the gains, reconverge: adaptation stays allowed
 for ``RECOVERY`` frames after ``HOLDOFF`` frames of apparent double talk with an active reference. The coupling factor
 is updated only in frames where the channel adapts.
+
+Unit timing
+-----------
+
+Cycles are counted from ``turn_start`` (cycle 0), with ``PASS = 512/LANES``.
+
+==================================== ===========================================================================
+event                                cycle
+==================================== ===========================================================================
+coefficient reads (port A)           2 to PASS+1
+coefficient write-back (port B)      8 to TURN-1, each word 6 cycles after its read
+history reads                        1 and 2, then one every 8/LANES cycles, 65 in a pass (the 65th reads the first
+                                     word again for the positions from ``fc`` upward)
+new history code written             PASS+3
+``p_active`` updated                 TURN+2
+``res_valid``                        TURN+3
+step ready                           55 cycles after ``res_valid``
+==================================== ===========================================================================
+
+``p_active`` used in a turn is the value left by the channel's previous turn, and is 0 after a reset. The step uses
+the ``MU``, ``DELTA`` and ``POWER_FLOOR`` of the frame whose ``e(n)`` it comes from. A zero denominator gives the
+saturated step of the error's sign. In the suppressor the ratio ``r`` is 32767 without a division when
+``Se[k] >= Sx[k]``, the gain ``G[k]`` is at most 15, and ``FB_SYN_SHIFT`` is 13.
+
+The sequencer takes a frame at ``frame_start``, sweeps channels 0 to 31 in cycles 1 to 32 and starts the first turn in
+cycle 34. ``frame_done`` comes with the last Sout write, and the next frame, the clearing of fresh flags and a BIST start
+also wait until the canceller and suppressor are idle. ``FRAME_OVERRUN`` is set when a ``frame_start`` arrives during
+the sweep or the turns. A BIST run lasts 10,250 cycles (March C- with a solid background).
+
+The TDM port hands a frame over at the frame pulse and transmits a frame only if the core has written it completely
+(``frame_done``) by bit period 1020 of the frame before. Otherwise the frame goes out as the silence code. Channels
+that share a slot all receive it, and the lowest of them transmits. An unmapped channel reads the silence code of its
+law.
 
 Fresh channels
 --------------

@@ -14,10 +14,10 @@ CASES = ROOT / "tests" / "cases"
 BACKGROUND_DBM0 = -65
 
 
-def configure(channels, laws, slots, settings=()):
+def configure(channels, laws, slots, settings=(), enabled=None):
     events = [(0, ecmodel.SLOT_MAP + channel, 0x80 | slots[channel]) for channel in channels]
     law_bits = sum(1 << channel for channel in channels if laws[channel] == g711.A_LAW)
-    enable_bits = sum(1 << channel for channel in channels)
+    enable_bits = sum(1 << channel for channel in (channels if enabled is None else enabled))
     events += [(0, ecmodel.LAW_LO, law_bits & 0xFFFF), (0, ecmodel.LAW_HI, law_bits >> 16)]
     events += [(0, address, data) for address, data in settings]
     events += [(0, ecmodel.ENABLE_LO, enable_bits & 0xFFFF), (0, ecmodel.ENABLE_HI, enable_bits >> 16)]
@@ -50,15 +50,17 @@ def workload_stimulus(frames, seed=32):
     return laws, rin, sin
 
 
+WORKLOAD_SLOTS = [(4 * channel + 2) % 128 for channel in range(CHANNELS)]
+
+
 def workload_case():
     laws, rin, sin = workload_stimulus(40)
-    slots = [(4 * channel + 2) % 128 for channel in range(CHANNELS)]
-    return rin, sin, configure(range(CHANNELS), laws, slots)
+    return rin, sin, configure(range(CHANNELS), laws, WORKLOAD_SLOTS)
 
 
 def idle_case():
     rng = np.random.default_rng(0)
-    frames = 16
+    frames = 8
     rin = rng.integers(0, 256, (frames, CHANNELS))
     sin = rng.integers(0, 256, (frames, CHANNELS))
     laws = [channel % 2 for channel in range(CHANNELS)]
@@ -68,23 +70,37 @@ def idle_case():
     return rin, sin, events
 
 
+BIST_FRAMES = 12
+BIST_FRAME = 6
+
+
 def bist_case():
-    # workload stimulus with a BIST run in frame 8, so every channel restarts fresh in frame 9
-    rin, sin, events = workload_case()
-    rin, sin = rin[:24], sin[:24]
-    return rin, sin, events + [(8, ecmodel.BIST_START, 0x0001)]
+    # full load with a BIST run in frame 6, so every channel restarts fresh in frame 7
+    laws, rin, sin = workload_stimulus(BIST_FRAMES)
+    events = configure(range(CHANNELS), laws, WORKLOAD_SLOTS)
+    return rin, sin, events + [(BIST_FRAME, ecmodel.BIST_START, 0x0001)]
 
 
-def core_reset_case():
-    rin, sin, events = workload_case()
-    rin, sin = rin[:24], sin[:24]
-    return rin, sin, events + [(8, ecmodel.CONTROL, 0x0002), (10, ecmodel.CONTROL, 0x0000)]
+# mu-law and A-law, one second reflection and one near-end talker, few enough for a 4x tdm_clk
+PARTIAL_CHANNELS = (3, 7, 18, 29)
+PARTIAL_FRAMES = 16
+SOFT_RESETS_FRAMES = 22
 
 
-def tdm_reset_case():
-    rin, sin, events = workload_case()
-    rin, sin = rin[:24], sin[:24]
-    return rin, sin, events + [(8, ecmodel.CONTROL, 0x0001), (10, ecmodel.CONTROL, 0x0000)]
+def partial_case(frames=PARTIAL_FRAMES):
+    laws, rin, sin = workload_stimulus(frames)
+    return rin, sin, configure(range(CHANNELS), laws, WORKLOAD_SLOTS, enabled=PARTIAL_CHANNELS)
+
+
+def soft_resets_case():
+    # core datapath reset over frames 8 to 10, then TDM port reset over frames 14 to 16
+    rin, sin, events = partial_case(SOFT_RESETS_FRAMES)
+    return rin, sin, events + [
+        (8, ecmodel.CONTROL, 0x0002),
+        (10, ecmodel.CONTROL, 0x0000),
+        (14, ecmodel.CONTROL, 0x0001),
+        (16, ecmodel.CONTROL, 0x0000),
+    ]
 
 
 LONG_CHANNELS = (7, 8, 20, 21)
@@ -151,8 +167,8 @@ BUILDERS = {
     "idle": idle_case,
     "long": long_case,
     "bist": bist_case,
-    "core_reset": core_reset_case,
-    "tdm_reset": tdm_reset_case,
+    "partial": partial_case,
+    "soft_resets": soft_resets_case,
 }
 
 

@@ -4,25 +4,15 @@ module ec_spi_register #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
-    input  wire             test_mode,
     input  wire             write,
     input  wire [WIDTH-1:0] data,
     output reg  [WIDTH-1:0] value
 );
 
-    wire gclk;
-
-    ec_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (write),
-        .test_enable (test_mode),
-        .gclk        (gclk)
-    );
-
-    always @(posedge gclk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             value <= RESET_VALUE;
-        else
+        else if (write)
             value <= data;
     end
 

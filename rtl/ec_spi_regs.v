@@ -206,147 +206,141 @@ module ec_spi_regs (
         end
     end
 
-    // writable registers, one gate per address
+    // writable registers behind one gate
+    // The gate opens for any register write, read-only and unlisted addresses
+    // included, and each register loads only on its own address.
+    wire register_gclk;
+
+    ec_clock_gate u_register_gate (
+        .clk         (clk),
+        .enable      (register_write),
+        .test_enable (test_mode),
+        .gclk        (register_gclk)
+    );
 
     ec_spi_register #(.WIDTH(4), .RESET_VALUE(4'h0)) u_control (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_CONTROL)),
         .data      ({write_hold[5:4], write_hold[1:0]}),
         .value     (control)
     );
 
     ec_spi_register #(.WIDTH(16), .RESET_VALUE(16'h0000)) u_enable_lo (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_ENABLE_LO)),
         .data      (write_hold),
         .value     (enable_lo)
     );
 
     ec_spi_register #(.WIDTH(16), .RESET_VALUE(16'h0000)) u_enable_hi (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_ENABLE_HI)),
         .data      (write_hold),
         .value     (enable_hi)
     );
 
     ec_spi_register #(.WIDTH(16), .RESET_VALUE(16'h0000)) u_law_lo (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_LAW_LO)),
         .data      (write_hold),
         .value     (law_lo)
     );
 
     ec_spi_register #(.WIDTH(16), .RESET_VALUE(16'h0000)) u_law_hi (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_LAW_HI)),
         .data      (write_hold),
         .value     (law_hi)
     );
 
     ec_spi_register #(.WIDTH(16), .RESET_VALUE(16'h4000)) u_mu (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_MU)),
         .data      (write_hold),
         .value     (mu)
     );
 
     ec_spi_register #(.WIDTH(16), .RESET_VALUE(16'h0100)) u_delta (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_DELTA)),
         .data      (write_hold),
         .value     (delta)
     );
 
     ec_spi_register #(.WIDTH(16), .RESET_VALUE(16'h0190)) u_power_floor (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_POWER_FLOOR)),
         .data      (write_hold),
         .value     (power_floor)
     );
 
     ec_spi_register #(.WIDTH(8), .RESET_VALUE(8'h60)) u_dt_threshold (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_DT_THRESHOLD)),
         .data      (write_hold[7:0]),
         .value     (dt_threshold)
     );
 
     ec_spi_register #(.WIDTH(11), .RESET_VALUE(11'h7D0)) u_holdoff (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_HOLDOFF)),
         .data      (write_hold[10:0]),
         .value     (holdoff)
     );
 
     ec_spi_register #(.WIDTH(9), .RESET_VALUE(9'h190)) u_recovery (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_RECOVERY)),
         .data      (write_hold[8:0]),
         .value     (recovery)
     );
 
     ec_spi_register #(.WIDTH(16), .RESET_VALUE(16'h0010)) u_sx_floor (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_SX_FLOOR)),
         .data      (write_hold),
         .value     (sx_floor)
     );
 
     ec_spi_register #(.WIDTH(4), .RESET_VALUE(4'h1)) u_gain_floor (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_GAIN_FLOOR)),
         .data      (write_hold[3:0]),
         .value     (gain_floor)
     );
 
     ec_spi_register #(.WIDTH(1), .RESET_VALUE(1'b1)) u_alc_control (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_ALC_CONTROL)),
         .data      (write_hold[0]),
         .value     (alc_enable)
     );
 
     ec_spi_register #(.WIDTH(16), .RESET_VALUE(16'h0A00)) u_alc_target (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_ALC_TARGET)),
         .data      (write_hold),
         .value     (alc_target)
     );
 
     ec_spi_register #(.WIDTH(16), .RESET_VALUE(16'h0100)) u_alc_noise (
-        .clk       (clk),
+        .clk       (register_gclk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
         .write     (register_write & (address == ADDR_ALC_NOISE)),
         .data      (write_hold),
         .value     (alc_noise)
@@ -358,9 +352,8 @@ module ec_spi_regs (
             localparam [6:0] ADDR_SLOT_MAP = 7'h20 + c;
 
             ec_spi_register #(.WIDTH(8), .RESET_VALUE(8'h00)) u_slot_map (
-                .clk       (clk),
+                .clk       (register_gclk),
                 .rst_n     (rst_n),
-                .test_mode (test_mode),
                 .write     (register_write & (address == ADDR_SLOT_MAP)),
                 .data      (write_hold[7:0]),
                 .value     (slot_map[8*c+7:8*c])

@@ -133,7 +133,7 @@ module ec_tdm_port (
         end
     end
 
-    // receive frame buffers, one gate per channel and bank
+    // receive frame buffers, one gate per bank and group of eight channels
     wire [511:0] rin_words;
     wire [511:0] sin_words;
     wire [7:0]   rin_code;
@@ -142,31 +142,37 @@ module ec_tdm_port (
     assign rin_code = {rin_shift, rin_sample};
     assign sin_code = {sin_shift, sin_sample};
 
-    genvar rx_entry;
+    genvar rx_group;
+    genvar rx_member;
     generate
-        for (rx_entry = 0; rx_entry < 64; rx_entry = rx_entry + 1) begin : g_rx
-            localparam [5:0] ENTRY = rx_entry;
-            wire      write_enable;
-            wire      gclk;
-            reg [7:0] rin_word;
-            reg [7:0] sin_word;
+        for (rx_group = 0; rx_group < 8; rx_group = rx_group + 1) begin : g_rx
+            localparam [2:0] GROUP = rx_group;
+            wire [7:0] write_enable;
+            wire       gclk;
 
-            assign write_enable = rx_write & slot_hit[ENTRY[4:0]] & (rx_bank == ENTRY[5]);
+            assign write_enable = {8{rx_write & (rx_bank == GROUP[2])}} & slot_hit[8*GROUP[1:0] +: 8];
 
             ec_clock_gate u_gate (
                 .clk         (tdm_clk),
-                .enable      (write_enable),
+                .enable      (|write_enable),
                 .test_enable (test_mode),
                 .gclk        (gclk)
             );
 
-            always @(posedge gclk) begin
-                rin_word <= rin_code;
-                sin_word <= sin_code;
-            end
+            for (rx_member = 0; rx_member < 8; rx_member = rx_member + 1) begin : g_entry
+                reg [7:0] rin_word;
+                reg [7:0] sin_word;
 
-            assign rin_words[8*rx_entry+7:8*rx_entry] = rin_word;
-            assign sin_words[8*rx_entry+7:8*rx_entry] = sin_word;
+                always @(posedge gclk) begin
+                    if (write_enable[rx_member]) begin
+                        rin_word <= rin_code;
+                        sin_word <= sin_code;
+                    end
+                end
+
+                assign rin_words[64*rx_group+8*rx_member +: 8] = rin_word;
+                assign sin_words[64*rx_group+8*rx_member +: 8] = sin_word;
+            end
         end
     endgenerate
 
@@ -235,7 +241,7 @@ module ec_tdm_port (
             frame_complete <= 1'b1;
     end
 
-    // transmit frame buffers, one gate per channel, bank and stream
+    // transmit frame buffers, one gate per bank and group of eight channels
     // The core writes the bank that it reads, so the TDM side knows the
     // finished bank from its own receive bank.
     wire [511:0] sout_words;
@@ -244,37 +250,41 @@ module ec_tdm_port (
 
     assign write_entry = {read_bank, wr_channel};
 
-    genvar tx_entry;
+    genvar tx_group;
+    genvar tx_member;
     generate
-        for (tx_entry = 0; tx_entry < 64; tx_entry = tx_entry + 1) begin : g_tx
-            localparam [5:0] ENTRY = tx_entry;
-            wire      sout_gclk;
-            wire      rout_gclk;
-            reg [7:0] sout_word;
-            reg [7:0] rout_word;
+        for (tx_group = 0; tx_group < 8; tx_group = tx_group + 1) begin : g_tx
+            localparam [2:0] GROUP = tx_group;
+            wire group_write;
+            wire gclk;
 
-            ec_clock_gate u_sout_gate (
+            assign group_write = (sout_we | rout_we) & (write_entry[5:3] == GROUP);
+
+            ec_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (sout_we & (write_entry == ENTRY)),
+                .enable      (group_write),
                 .test_enable (test_mode),
-                .gclk        (sout_gclk)
+                .gclk        (gclk)
             );
 
-            ec_clock_gate u_rout_gate (
-                .clk         (clk),
-                .enable      (rout_we & (write_entry == ENTRY)),
-                .test_enable (test_mode),
-                .gclk        (rout_gclk)
-            );
+            for (tx_member = 0; tx_member < 8; tx_member = tx_member + 1) begin : g_entry
+                localparam [2:0] MEMBER = tx_member;
+                wire      selected;
+                reg [7:0] sout_word;
+                reg [7:0] rout_word;
 
-            always @(posedge sout_gclk)
-                sout_word <= sout_code;
+                assign selected = group_write & (write_entry[2:0] == MEMBER);
 
-            always @(posedge rout_gclk)
-                rout_word <= rout_code;
+                always @(posedge gclk) begin
+                    if (selected & sout_we)
+                        sout_word <= sout_code;
+                    if (selected & rout_we)
+                        rout_word <= rout_code;
+                end
 
-            assign sout_words[8*tx_entry+7:8*tx_entry] = sout_word;
-            assign rout_words[8*tx_entry+7:8*tx_entry] = rout_word;
+                assign sout_words[64*tx_group+8*tx_member +: 8] = sout_word;
+                assign rout_words[64*tx_group+8*tx_member +: 8] = rout_word;
+            end
         end
     endgenerate
 

@@ -1,5 +1,5 @@
 module musselshell #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input  wire       tdm_clk,
     input  wire       tdm_fs,

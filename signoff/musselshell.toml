@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/musselshell/base/1_synth.v"
-odb = "build/flow/results/musselshell/base/6_final.odb"
-gds = "build/flow/results/musselshell/base/6_final.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,6 +18,10 @@ sdc = ["constraints/musselshell_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/musselshell_bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/musselshell_capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -42,3 +46,62 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# interrupt and BIST result: 12 ns clock-to-out from clk at the board, so the budget is negative
+[[timing.port]]
+name = ["irq", "bist_fail"]
+modes = ["func", "bist"]
+output_ns = [0.0, -2.385]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+# scan inputs outside shift: static, timed as any core input
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [2.0, 4.33]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+# functional ports in shift, timed against clk at 40 ns
+[[timing.port]]
+name = ["tdm_fs", "tdm_rin", "tdm_sin", "spi_cs_n", "spi_mosi", "tdm_sout", "tdm_rout", "irq", "bist_fail"]
+modes = ["shift"]
+input_ns = [2.0, 18.0]
+output_ns = [0.0, 28.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+# clock, reset and test controls
+[[timing.port]]
+name = ["clk", "rst_n", "test_mode", "scan_en"]
+driver = "sg13g2_buf_4"
+
+# capture: test_mode 1 and scan_en 0, with clk at the shift period clocking every domain
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "tdm_fs", "tdm_rin", "tdm_sin", "spi_cs_n", "spi_mosi", "tdm_sout", "tdm_rout", "irq", "bist_fail"]
+modes = ["capture"]
+input_ns = [2.0, 18.0]
+output_ns = [0.0, 28.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["capture"]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"

@@ -743,13 +743,26 @@ module musselshell_tb;
     task automatic run_case();
         integer    f;
         integer    frame_length;
+        integer    bist_frame;
+        integer    i;
+        integer    set_size;
+        reg [31:0] configured;
         reg [31:0] first_set;
         reg [31:0] second_set;
         reg [15:0] data;
 
+        bist_frame = -1;
+        for (i = 0; i < event_count; i = i + 1)
+            if (case_events[i][22:16] == REG_BIST_START)
+                bist_frame = case_events[i][39:24];
+        if (test_name == "bist" && bist_frame < 2)
+            fail("bist case has no BIST_START write after frame 1");
+
         start_case();
-        first_set = random_channels(6, 32'd0);
-        second_set = random_channels(6, first_set);
+        configured = enable_bits;
+        set_size = $countones(configured) / 4;
+        first_set = random_channels(set_size, ~configured);
+        second_set = random_channels(set_size, ~configured | first_set);
 
         for (f = 1; f < case_frames + 2; f = f + 1) begin
             wait_position(first_pulse + f, 64);
@@ -760,13 +773,13 @@ module musselshell_tb;
             if (test_name == "bist") begin
                 if (f == 1)
                     spi_write(REG_CONTROL, 16'h0010);
-                if (f == 8) begin
+                if (f == bist_frame) begin
                     expect_register(REG_STATUS, 16'h0010, "bist requested");
-                    pass_mask[first_pulse + 10] = 32'hffff_ffff;
+                    pass_mask[first_pulse + bist_frame + 2] = 32'hffff_ffff;
                 end
-                if (f == 9)
+                if (f == bist_frame + 1)
                     irq_allowed = 1'b1;
-                if (f == 10) begin
+                if (f == bist_frame + 2) begin
                     wait_position(first_pulse + f, 300);
                     expect_register(REG_STATUS, 16'h0002, "bist finished");
                     expect_register(REG_BIST_MAP, 16'h0000, "bist finished");
@@ -787,20 +800,21 @@ module musselshell_tb;
 
             // enables changed while the frame before is processed
             if (test_name == "enable") begin
-                if (f == 10) begin
+                if (f == case_frames / 4) begin
                     wait_position(first_pulse + f, random_range(80, 360));
-                    write_enables(~first_set);
+                    write_enables(configured & ~first_set);
                     mark_channels(first_pulse + f + 2, first_set, 1'b1, 1'b0);
                 end
-                if (f == 20) begin
+                if (f == case_frames / 2) begin
                     wait_position(first_pulse + f, random_range(80, 360));
-                    write_enables(~second_set);
+                    write_enables(configured & ~second_set);
                     mark_channels(first_pulse + f + 2, first_set, 1'b0, 1'b1);
                     mark_channels(first_pulse + f + 2, second_set, 1'b1, 1'b0);
                 end
-                if (f == 30) begin
-                    wait_position(first_pulse + f, 980);
-                    write_enables(32'hffff_ffff);
+                // two writes end before the next frame pulse at any tdm_clk rate
+                if (f == 3 * case_frames / 4) begin
+                    wait_position(first_pulse + f, FRAME_BITS - 8 - $rtoi(3000.0 / tdm_ns));
+                    write_enables(configured);
                     mark_channels(first_pulse + f + 2, second_set, 1'b0, 1'b1);
                 end
             end

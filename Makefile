@@ -1,0 +1,136 @@
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+include flow/config.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 4
+export NUM_CORES
+export FLOW_WORK ?= build/flow
+export PLATFORM_DIR
+ORFS_RESULTS = $(FLOW_WORK)/orfs/results/ihp-sg13g2/musselshell/base
+
+# stages follow the content of their inputs, not their dates
+STAMPS = $(FLOW_WORK)/stamps
+
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+STAGE_LOG = $(FLOW_WORK)/logs
+
+.PHONY: synth floorplan place ci-flow congestion image check-floorplan check-placed clean-flow
+
+# synthesis
+synth: $(FLOW_WORK)/1_synth.odb
+
+$(eval $(call content_stamp,synth,$(VERILOG_FILES) $(SDC_FILE) flow/config.mk))
+$(FLOW_WORK)/1_synth.odb: $(STAMPS)/synth.sha
+	mkdir -p $(FLOW_WORK) $(STAGE_LOG)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
+		WORK_HOME=$(abspath $(FLOW_WORK))/orfs NUM_CORES=$(NUM_CORES) \
+		VERILOG_FILES="$(abspath $(VERILOG_FILES))" synth
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_WORK)/1_synth.v
+
+# floorplan, macros and power grid
+floorplan: $(FLOW_WORK)/2_3_pdn.odb
+
+$(eval $(call content_stamp,2_1_floorplan,flow/floorplan.tcl flow/corners.tcl))
+$(FLOW_WORK)/2_1_floorplan.odb: $(FLOW_WORK)/1_synth.odb $(STAMPS)/2_1_floorplan.sha
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(STAGE_LOG)/2_1_floorplan.log
+
+$(eval $(call content_stamp,2_2_macros,flow/macros.tcl))
+$(FLOW_WORK)/2_2_macros.odb: $(FLOW_WORK)/2_1_floorplan.odb $(STAMPS)/2_2_macros.sha
+	$(OPENROAD) flow/macros.tcl 2>&1 | tee $(STAGE_LOG)/2_2_macros.log
+
+$(eval $(call content_stamp,2_3_pdn,flow/pdn.tcl))
+$(FLOW_WORK)/2_3_pdn.odb: $(FLOW_WORK)/2_2_macros.odb $(STAMPS)/2_3_pdn.sha
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(STAGE_LOG)/2_3_pdn.log
+
+# placement
+place: $(FLOW_WORK)/3_3_place.odb
+
+$(eval $(call content_stamp,3_1_global,flow/global_place.tcl))
+$(FLOW_WORK)/3_1_global.odb: $(FLOW_WORK)/2_3_pdn.odb $(STAMPS)/3_1_global.sha
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(STAGE_LOG)/3_1_global.log
+
+$(eval $(call content_stamp,3_2_repair,flow/repair.tcl))
+$(FLOW_WORK)/3_2_repair.odb: $(FLOW_WORK)/3_1_global.odb $(STAMPS)/3_2_repair.sha
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGE_LOG)/3_2_repair.log
+
+$(eval $(call content_stamp,3_3_place,flow/detail_place.tcl))
+$(FLOW_WORK)/3_3_place.odb: $(FLOW_WORK)/3_2_repair.odb $(STAMPS)/3_3_place.sha
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(STAGE_LOG)/3_3_place.log
+
+# congestion, judged by global routing only
+congestion: $(FLOW_WORK)/congestion.rpt
+
+$(eval $(call content_stamp,congestion,flow/congestion.tcl))
+$(FLOW_WORK)/congestion.rpt: $(FLOW_WORK)/3_3_place.odb $(STAMPS)/congestion.sha
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(STAGE_LOG)/4_congestion.log
+
+IMAGE_ODB ?= $(FLOW_WORK)/3_3_place.odb
+IMAGE_PNG ?= $(FLOW_WORK)/musselshell_placed.png
+export IMAGE_ODB IMAGE_PNG
+
+image: $(IMAGE_ODB)
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/image.tcl 2>&1 | tail -3
+	test -s $(IMAGE_PNG)
+
+# checks run by CI on every landing
+CHECK_ODB ?= $(FLOW_WORK)/3_1_global.odb
+export CHECK_ODB
+export UTILIZATION_TOLERANCE ?= 1.0
+export FLOORPLAN_ODB = $(FLOW_WORK)/2_3_pdn.odb
+export CHECK_CELLS ?= 0
+
+check-floorplan: $(CHECK_ODB)
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(STAGE_LOG)/check_floorplan.log
+	grep -q "^check_floorplan: PASS" $(STAGE_LOG)/check_floorplan.log
+
+check-placed:
+	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_WORK)/3_3_place.odb CHECK_CELLS=1
+
+MODES = func shift bist capture
+
+ci-flow: $(FLOW_WORK)/3_1_global.odb
+	for mode in $(MODES); do \
+		MODE=$$mode $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(STAGE_LOG)/ci_checks_$$mode.log; \
+		grep -q "^ci_checks: PASS" $(STAGE_LOG)/ci_checks_$$mode.log || exit 1; \
+	done
+	$(MAKE) check-floorplan
+	signoff run signoff/musselshell.toml --early $(FLOW_WORK)/3_1_global.odb
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+# unit and project tests
+UNIT_TESTS = tests/unit/run_canceller.sh tests/unit/run_suppressor.sh tests/unit/run_tdmspi.sh tests/unit/run_seqtop.sh
+
+.PHONY: test unit bist-fault long ci ci-signoff
+
+unit:
+	for script in $(UNIT_TESTS); do bash $$script || exit 1; done
+
+bist-fault:
+	bash tests/bist_fault/run.sh
+
+long:
+	bash tests/long/run.sh
+
+test: unit bist-fault long
+
+# continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
+ci-signoff:
+	signoff run signoff/musselshell.toml --only lock,design,bench --out build/signoff/ci
+
+ci:
+	$(MAKE) -j3 --output-sync=target ci-signoff ci-flow test

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one pass of the flow on the full RTL of its day, at the slow corner in func mode with ideal clocks.
+WNS and TNS are in ns. Hold is the worst hold slack at the fast corner with ideal clocks. Area is the standard-cell
+area at the floorplan, tie cells included. No run has reached routing, so overflow is from global routing where it
+was run, and no DRC count exists yet.
+
+===== ====================== ======== ======== ======= ========== ===== ============ =======================
+run   stage reached          WNS      TNS      hold    overflow   DRC   area (um2)   record
+===== ====================== ======== ======== ======= ========== ===== ============ =======================
+01    synthesis (failed)                                                              r01_memory_limit.rst
+02    detailed placement     -0.77    -14.80   0.03    not run          904,622      r02_tie_fanout.rst
+03    detailed placement     -1.35    -12.91   0.03    not run          971,386      r03_legalization.rst
+04    power grid (failed)                                                971,386      r04_grid_check.rst
+05    global placement, CI   -1.27    -27.50   -0.69   not run          973,707      this table
+06    detailed placement     -0.02    -0.02    0.03    not run          973,707      this table
+===== ====================== ======== ======== ======= ========== ===== ============ =======================
+
+Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
+repair, so its slack is the unrepaired figure. In run 06 the core is 2,260.32 x 2,294.46 um and the die 3,020 um
+square. The utilization at the floorplan is 52.1% of the free rows (55.0% after global placement), the channels are
+374.1 um high, and the power grid check on the legal placement connects every shape of VDD and VSS. The CI checks
+passed in func, shift and bist, and the floorplan check passed. The early sign-off run on the same database passed
+its lock, constrained and exceptions checks and failed its sdc check, because the limits give no port entry for the
+scan ports in func and bist, for the functional ports in shift, for irq and bist_fail, or for the clk and rst_n
+drivers. Global routing for congestion has not been run yet.
