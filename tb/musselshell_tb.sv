@@ -33,6 +33,10 @@ module musselshell_tb;
     // first frame pulse after a soft reset no earlier than the third tdm_clk edge after CONTROL bit 0 clears.
     localparam integer TDM_RELEASE_EDGES = 3;
 
+    // end of processing for a frame to be sent
+    localparam integer SEND_BIT = 1020;
+    localparam integer CROSSING_CYCLES = 4;
+
     // pins
     reg        clk = 1'b0;
     reg        rst_n = 1'b1;
@@ -658,10 +662,16 @@ module musselshell_tb;
                 spi_write(case_events[i][22:16], case_events[i][15:0]);
     endtask
 
+    // Hold rst_n high for three tdm_clk periods before its first fall. Verilator starts every flip-flop
+    // at 0, so the reset synchronisers must first rise to give the flip-flops behind closed clock gates
+    // a falling edge of their reset.
+    task automatic power_on_delay();
+        #(3.0 * tdm_ns);
+    endtask
+
     // configuration before the first frame pulse, then the case from frame 0
-    // rst_n starts high so that its first fall reaches the flip-flops behind closed clock gates
     task automatic start_case();
-        #(5.0);
+        power_on_delay();
         pulse_reset(1000.0);
         #100;
         apply_events(0);
@@ -743,6 +753,7 @@ module musselshell_tb;
     task automatic run_case();
         integer    f;
         integer    frame_length;
+        integer    frame_limit;
         integer    bist_frame;
         integer    i;
         integer    set_size;
@@ -827,15 +838,19 @@ module musselshell_tb;
         wait_position(first_pulse + case_frames + 2, 16);
         check_no_overrun();
 
+        // A frame goes out only if its last Sout write is seen before bit period SEND_BIT. The frame pulse
+        // reaches the core one bit period late through the tdm_fs input register, and the synchroniser,
+        // frame detector and completion flag take CROSSING_CYCLES more.
         frame_length = $rtoi(FRAME_BITS * tdm_ns / period_ns);
+        frame_limit = $rtoi((SEND_BIT - 1) * tdm_ns / period_ns) - CROSSING_CYCLES;
         if (frame_cycles_reads == 0 || frame_cycles_max == 0)
             fail_summary("FRAME_CYCLES never read as nonzero");
-        if (4 * frame_cycles_max > 3 * frame_length)
-            fail_summary($sformatf("FRAME_CYCLES %0d leaves too little of a %0d-cycle frame", frame_cycles_max, frame_length));
+        if (frame_cycles_max > frame_limit)
+            fail_summary($sformatf("FRAME_CYCLES %0d exceeds the limit of %0d in a %0d-cycle frame",
+                                   frame_cycles_max, frame_limit, frame_length));
         if (test_name == "workload")
             $display("FIGURE frame_cycles %0d", frame_cycles_max);
-        else
-            $display("frame cycles at most %0d of %0d", frame_cycles_max, frame_length);
+        $display("frame cycles at most %0d, limit %0d of %0d", frame_cycles_max, frame_limit, frame_length);
     endtask
 
     // registers and the spi protocol
@@ -882,7 +897,7 @@ module musselshell_tb;
         reg [15:0] data;
 
         // shortest reset, first access at the earliest time
-        #(200.0);
+        power_on_delay();
         pulse_reset(500.0);
         #(100.0);
         expect_register(REG_ID, 16'hEC32, "first access after reset");
