@@ -26,7 +26,7 @@ FORCE:
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 STAGE_LOG = $(FLOW_WORK)/logs
 
-.PHONY: synth floorplan place ci-flow congestion image check-floorplan check-placed clean-flow
+.PHONY: synth floorplan place ci-flow congestion image check-floorplan check-placed clean-flow timing-placed
 
 # synthesis
 synth: $(FLOW_WORK)/1_synth.odb
@@ -107,6 +107,8 @@ ci-flow: $(FLOW_WORK)/3_1_global.odb
 		grep -q "^ci_checks: PASS" $(STAGE_LOG)/ci_checks_$$mode.log || exit 1; \
 	done
 	$(MAKE) check-floorplan
+	python3 scripts/check_core_outputs.py
+	python3 scripts/idle_flops.py $(FLOW_WORK)/1_synth.v
 	signoff run signoff/musselshell.toml --early $(FLOW_WORK)/3_1_global.odb
 
 clean-flow:
@@ -134,3 +136,8 @@ ci-signoff:
 
 ci:
 	$(MAKE) -j3 --output-sync=target ci-signoff ci-flow test
+
+# placed timing of one mode, with ideal clocks and placement parasitics
+MODE ?= func
+timing-placed: $(FLOW_WORK)/3_3_place.odb
+	MODE=$(MODE) $(OPENROAD) flow/sta_placed.tcl 2>&1 | tee $(STAGE_LOG)/timing_placed_$(MODE).log

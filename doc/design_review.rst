@@ -20,105 +20,108 @@ second review of the plan. A test or run that does not exist yet is marked as pl
      - serious
      - x(n) is taken from the turn's Rin code, and the new code is written in the drain after the pass has read the old
        one. Each lane multiplies with the first code of its pair and updates with the second.
-     - planned: ``+test=long``, with an echo tap near the end of the tail
+     - ``tests/long`` (600 frames, echo taps 503 to 511 on channel 8, compared with the model), and the canceller's unit test (taps 500 to 511 updated 8,467 times)
    * - R2
      - The adapt decision switched once per turn, so words in flight at a turn boundary were written under the next
        channel's decision.
      - serious
      - Every write-back word carries its own adapt bit, fresh bit and step, and ``B_WEN`` is taken from the word.
-     - planned: ``+test=workload`` with neighbouring channels in opposite double-talk states, and the six-cycle
-       assertion in ``ec_canceller``
+     - ``tests/long`` (channel 7 holds adaptation while channel 8 adapts), the canceller's unit test (channels 3 and 4
+       in opposite patterns), and the write-back assertion in ``ec_canceller``, seen to fire on a late decision
    * - R3
      - An 80 um bridge gave about 199 usable tracks for about 330 crossing signals, so global routing would overflow.
      - serious
      - Bridge of 100 um, banks 2 and 3 muxed in channel N, their addresses from a copy of the turn counter, one BIST
        generator for each channel. The count from the module port lists is still 306 nets against 235 tracks, so the
        width remains open.
-     - bridge track budget in the floorplan document, planned: global route of the first full pass
+     - bridge track budget in the floorplan document, and the global route of run 07
    * - R4
      - About 1,800 flip-flops stayed clocked in idle, giving an idle ratio of 30 to 40% against a limit of 15%.
      - serious
      - Every register group is behind a clock gate that opens only while it works, per-channel state by group of eight
        channels, TDM buffers by slot group.
-     - planned: idle flip-flop count at first synthesis, idle-power script on the ``+test=idle`` activity
+     - ``scripts/idle_flops.py`` at first synthesis (112 of 8,353 flip-flops on ungated clocks), planned: idle-power
+       script on the ``+test=idle`` activity
    * - R5
      - A BIST start in the middle of a turn switched ``BIST_EN`` while the macros were accessed, and live channels then
        used march patterns as state.
      - serious
      - A start is taken only at a frame boundary, no turns are given in the BIST frame, Sout carries Sin, all enables
        are held at 0 for two cycles around each ``BIST_EN`` edge, and every channel is fresh afterwards.
-     - planned: ``+test=bist`` started under full load with the enable assertion and a check of Sout, and
-       ``tests/bist_fault`` for the fail path
+     - ``+test=bist`` (start under full load, Sout = Sin in the BIST frame, fresh channels after, result over SPI and on
+       ``bist_fail``) and ``tests/bist_fault`` for the fail path
    * - R6
      - No channel state was initialised, so random SRAM contents after power-up reached Sout, and a re-enabled channel
        reused the last call's echo estimate.
      - serious
      - A fresh flag per channel. The fresh turn writes zero coefficients and silence history, and the suppressor
        starts from initial state.
-     - planned: gate simulation from random memory contents, ``+test=resets`` re-enabling a channel that carried
-       another signal
+     - ``tests/long`` (channel 21 re-enabled with another signal), planned: gate simulation from random memory contents
    * - R7
      - The SPI reset synchroniser ran on ``spi_sclk``, which stops between transfers, so the first transfer after reset
        lost two bits.
      - serious
      - Bit counter and shift register cleared while ``spi_cs_n`` is high (except in test mode), handshake toggles reset
        from the core, earliest first transfer stated.
-     - planned: ``+test=spi`` and ``+test=resets``, an access right after ``rst_n`` and after a transfer cut short
+     - ``+test=spi`` and ``+test=resets``, an access 100 ns after ``rst_n`` and after a transfer cut short
    * - R8
      - A read at 20 MHz put out its first data bit 25 ns after the address, long before the handshake returned, so every
        read was stale.
      - serious
      - A dummy byte between address and data gives the core 400 ns.
-     - planned: ``+test=spi``, reads at 20 MHz of a register written just before
+     - ``+test=spi``, reads at 20 MHz of a register written just before
    * - R9
      - A soft reset of either side of the frame toggle made a false frame start in mid-frame.
      - minor
      - The frame detector loads the toggle without a start after a reset, and a TDM reset masks starts until the next
        frame pulse.
-     - planned: ``+test=resets`` in mid-traffic
+     - ``+test=resets`` and ``+test=soft_resets`` in mid-traffic
    * - R10
      - At silence the step divided by a power of zero, and the next small sample saturated tap 0.
      - minor
      - Step of mu e / (P + delta), and adaptation held off below ``POWER_FLOOR``.
-     - planned: ``+test=long``, silence followed by a small tone
+     - ``tests/long``, silence followed by a small tone on channel 20
    * - R11
      - A disabled channel's Sout was never written, so it sent its last two codes in turn as a 4 kHz tone.
      - minor
      - The sweep writes Sin to Sout for every disabled channel in every frame.
-     - planned: ``+test=idle`` checks Sout = Sin
+     - ``+test=idle`` checks Sout = Sin
    * - R12
      - The suppressor's per-band divisions were not in the cycle budget and could not share the canceller's divider.
      - minor
      - The suppressor has its own divider, and blocks are staggered by channel.
-     - planned: ``+test=workload`` at full load (``bench_frame_cycles``)
+     - ``+test=workload`` at full load, ``bench_frame_cycles`` 9,898
    * - S1
      - A fresh channel whose adaptation is held off (power floor or gain word) never wrote its zero coefficients.
      - serious
      - ``B_WEN`` is adapt or fresh, and neither the power floor nor the gain word blocks the writes of a fresh turn.
-     - planned: ``+test=resets``, a channel enabled during silence
+     - the canceller's unit test (fresh turns below the power floor), planned: gate simulation from random memory
+       contents
    * - S2
      - The fresh flag could clear before the suppressor's state was initialised, so the next frame read random words.
      - serious
      - The fresh frame writes initial values over all of the channel's ``ana`` and ``syn`` words.
-     - planned: gate simulation from random memory contents, ``+test=resets``
+     - the suppressor's unit test (fresh channels, also with a block in the fresh frame), planned: gate simulation from
+       random memory contents
    * - S3
      - An echo path change looks like double talk to the gains and could stop adaptation for good.
      - serious
      - The coupling factor is updated only while the channel adapts, and the hold-off and recovery counters allow
        adaptation again after ``HOLDOFF`` frames of apparent double talk with an active reference.
-     - planned: ``+test=long`` with an echo path change under far-end speech
+     - ``tests/long``, an echo path change on channel 8 in frame 350 with recovery from frame 391
    * - S4
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) makes the three domains synchronous but lies in no timing mode.
      - serious
      - A capture mode in the constraints and in sign-off.
-     - planned: capture mode
+     - ``constraints/musselshell_capture.sdc`` and the ``capture`` mode of sign-off; placed with ideal clocks it shows
+       setup +5.43 ns and hold +0.01 ns, and the check after the clock tree is open
    * - S5
      - After a TDM port reset the first frame start handed over codes that were never received.
      - minor
      - The second frame pulse after the reset hands over the first whole frame.
-     - planned: ``+test=resets``
+     - ``+test=soft_resets``, TDM port reset in mid-traffic
    * - S6
      - Sout, Rout and MISO drove shared lines at all times and would contend with other devices.
      - serious
      - Three-state pads, driven only in mapped slots and while ``spi_cs_n`` is low.
-     - planned: ``+test=workload`` checks the output enables by slot, ``+test=spi`` checks MISO between transfers
+     - every bench run checks high impedance outside mapped slots, and ``+test=spi`` checks MISO while ``spi_cs_n`` is high

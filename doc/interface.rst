@@ -30,7 +30,7 @@ port           side   direction pad cell                       function
 ``scan_in[1]`` south  in        sg13g2_IOPadIn                 scan chain 1 input
 ``scan_in[2]`` east   in        sg13g2_IOPadIn                 scan chain 2 input
 ``scan_in[3]`` east   in        sg13g2_IOPadIn                 scan chain 3 input
-``scan_out[*]`` east  out       sg13g2_IOPadOut16mA            scan chain outputs, 0 to 3
+``scan_out``   east   out       sg13g2_IOPadOut16mA            scan chain outputs, 0 to 3
 ============== ====== ========= ============================== ===================================================
 
 TDM streams

@@ -15,6 +15,7 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 04    power grid (failed)                                                971,386      r04_grid_check.rst
 05    global placement, CI   -1.27    -27.50   -0.69   not run          973,707      this table
 06    detailed placement     -0.02    -0.02    0.03    not run          973,707      this table
+07    global route           -0.21    -2.15    0.01    6,092            895,356      r07_two_lanes.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any

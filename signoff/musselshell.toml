@@ -47,14 +47,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# interrupt and BIST result: 12 ns clock-to-out from clk at the board, so the budget is negative
+# interrupt and BIST result: their budget, 12 ns clock-to-out from clk, is a negative output delay that no limit can
+# state, so the SDC alone holds it
 [[timing.port]]
 name = ["irq", "bist_fail"]
 modes = ["func", "bist"]
-output_ns = [0.0, -2.385]
 driver = "sg13g2_buf_4"
 load_ff = 10000
-against = "pin"
 
 # scan inputs outside shift: static, timed as any core input
 [[timing.port]]
@@ -63,7 +62,6 @@ modes = ["func", "bist"]
 input_ns = [2.0, 4.33]
 driver = "sg13g2_buf_4"
 load_ff = 10000
-against = "pin"
 
 # functional ports in shift, timed against clk at 40 ns
 [[timing.port]]
@@ -73,7 +71,6 @@ input_ns = [2.0, 18.0]
 output_ns = [0.0, 28.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000
-against = "pin"
 
 [[timing.port]]
 name = ["spi_miso"]
@@ -81,14 +78,19 @@ modes = ["shift"]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000
-against = "pin"
 
 # clock, reset and test controls
 [[timing.port]]
-name = ["clk", "rst_n", "test_mode", "scan_en"]
+name = ["clk", "rst_n", "test_mode", "scan_en", "tdm_clk", "spi_sclk"]
 driver = "sg13g2_buf_4"
 
 # capture: test_mode 1 and scan_en 0, with clk at the shift period clocking every domain
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "tdm_fs", "tdm_rin", "tdm_sin", "spi_cs_n", "spi_mosi", "tdm_sout", "tdm_rout", "irq", "bist_fail"]
 modes = ["capture"]
@@ -96,7 +98,6 @@ input_ns = [2.0, 18.0]
 output_ns = [0.0, 28.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000
-against = "pin"
 
 [[timing.port]]
 name = ["spi_miso"]
@@ -104,4 +105,3 @@ modes = ["capture"]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000
-against = "pin"
