@@ -141,3 +141,10 @@ ci:
 MODE ?= func
 timing-placed: $(FLOW_WORK)/3_3_place.odb
 	MODE=$(MODE) $(OPENROAD) flow/sta_placed.tcl 2>&1 | tee $(STAGE_LOG)/timing_placed_$(MODE).log
+
+# functional paths into and out of the macros, at least 0.5 ns of setup slack at slow
+MACRO_SLACK_ODB ?= $(FLOW_WORK)/3_3_place.odb
+export MACRO_SLACK_ODB
+macro-slack: $(MACRO_SLACK_ODB)
+	MODE=$(MODE) $(OPENROAD) flow/macro_slack.tcl 2>&1 | tee $(STAGE_LOG)/macro_slack_$(MODE).log
+	grep -q "^macro_slack: PASS" $(STAGE_LOG)/macro_slack_$(MODE).log
