@@ -132,7 +132,7 @@ test: unit bist-fault long
 
 # continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
 ci-signoff:
-	signoff run signoff/musselshell.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/musselshell.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci:
 	$(MAKE) -j3 --output-sync=target ci-signoff ci-flow test

@@ -58,7 +58,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 18,
+    "seconds": 16,
     "plusargs": [
       "+test=workload +case=workload +frames=40",
       "+test=idle +case=idle +frames=8",
@@ -66,7 +66,8 @@
       "+test=soft_resets +case=soft_resets +frames=22 +tdm_ns=30.5175",
       "+test=enable +case=partial +frames=16 +tdm_ns=30.5175",
       "+test=spi",
-      "+test=resets +case=partial +frames=16 +seed=1 +tdm_ns=30.5175"
+      "+test=resets +case=partial +frames=16 +seed=1 +tdm_ns=30.5175",
+      "+test=converge +case=converge +frames=160 +tdm_ns=30.5175"
     ]
   },
   "spec": "doc/specification.rst",

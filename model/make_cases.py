@@ -103,6 +103,47 @@ def soft_resets_case():
     ]
 
 
+CONVERGE_FRAMES = 160
+CONVERGE_CHANNELS = (0, 9, 18, 27)
+DOUBLE_TALK_FRAME = 70
+
+
+def converge_case():
+    rng = np.random.default_rng(168)
+    frames = CONVERGE_FRAMES
+    laws = [g711.A_LAW if channel >= 16 else g711.MU_LAW for channel in range(CHANNELS)]
+    rin = np.zeros((frames, CHANNELS), np.int64)
+    sin = np.zeros((frames, CHANNELS), np.int64)
+    speech_args = {"syllable": 0.01, "pause": 0.001}
+
+    # disabled channels carry low speech with a short echo
+    for channel in range(CHANNELS):
+        law = laws[channel]
+        rin[:, channel] = encode(speech(rng, frames, -20, **speech_args), law)
+        sin[:, channel] = send_side(rng, rin[:, channel], law, echo_path(5, 10))
+
+    # loud Rin with a strong short echo, so that the coefficients grow large within the run
+    for channel, delay in ((0, 3), (27, 11)):
+        law = laws[channel]
+        rin[:, channel] = encode(speech(rng, frames, -8, **speech_args), law)
+        sin[:, channel] = send_side(rng, rin[:, channel], law, echo_path(delay, 6))
+
+    # double talk on the converged channel 27, which must hold its coefficients
+    law = laws[27]
+    near = np.zeros(frames)
+    near[DOUBLE_TALK_FRAME:] = speech(rng, frames - DOUBLE_TALK_FRAME, -4, **speech_args)
+    sin[:, 27] = send_side(rng, rin[:, 27], law, echo_path(11, 6), near)
+
+    # near-end speech alone, below the level window on channel 9 and into the top A-law segments on channel 18
+    for channel, dbm0 in ((9, -24), (18, -12)):
+        law = laws[channel]
+        rin[:, channel] = g711.SILENCE[law]
+        sin[:, channel] = encode(speech(rng, frames, dbm0, **speech_args), law)
+
+    settings = [(ecmodel.MU, 0xC000), (ecmodel.ALC_TARGET, 0x0400)]
+    return rin, sin, configure(range(CHANNELS), laws, WORKLOAD_SLOTS, settings, enabled=CONVERGE_CHANNELS)
+
+
 LONG_CHANNELS = (7, 8, 20, 21)
 LONG_FRAMES = 600
 ECHO_CHANGE_FRAME = 350
@@ -169,6 +210,7 @@ BUILDERS = {
     "bist": bist_case,
     "partial": partial_case,
     "soft_resets": soft_resets_case,
+    "converge": converge_case,
 }
 
 

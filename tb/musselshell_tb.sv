@@ -37,6 +37,11 @@ module musselshell_tb;
     localparam integer SEND_BIT = 1020;
     localparam integer CROSSING_CYCLES = 4;
 
+    // frames cut or skipped by a core datapath reset
+    localparam integer WRITE_CYCLES = 8;
+    localparam integer FIRST_TURN = 34;
+    localparam integer SHORT_TURN = 136;
+
     // pins
     reg        clk = 1'b0;
     reg        rst_n = 1'b1;
@@ -135,6 +140,7 @@ module musselshell_tb;
 
     // checking state
     reg        judging = 1'b0;
+    reg        check_core_reset = 1'b0;
     reg        irq_allowed = 1'b0;
     reg        spi_active = 1'b0;
     real       cs_high_since = -1000.0;
@@ -335,6 +341,20 @@ module musselshell_tb;
                     abandon_frames();
                     frame_mode[frame_now + 2] = EXPECT_SILENCE;
                     set_modes(frame_now + 3, resume_mode);
+                end
+                if (check_core_reset && !data[0] && !control_bits[0]) begin
+                    if (data[1] && !control_bits[1]) begin
+                        // Judge the frame in processing only if the reset lands before its earliest possible end,
+                        // reckoned with the four-lane turn, because a later reset may come after frame_done.
+                        if ($realtime + WRITE_CYCLES * period_ns
+                                < pulse_time(frame_now) + (FIRST_TURN + SHORT_TURN * $countones(enable_bits)) * period_ns)
+                            frame_mode[frame_now + 1] = EXPECT_SILENCE;
+                        else
+                            frame_mode[frame_now + 1] = EXPECT_NONE;
+                        set_modes(frame_now + 2, EXPECT_SILENCE);
+                    end
+                    if (!data[1] && control_bits[1])
+                        set_modes(frame_now + 2, resume_mode);
                 end
                 control_bits = data & 16'h0033;
             end else if (address == REG_LAW_LO) begin
@@ -769,11 +789,16 @@ module musselshell_tb;
         if (test_name == "bist" && bist_frame < 2)
             fail("bist case has no BIST_START write after frame 1");
 
+        check_core_reset = 1'b1;
         start_case();
         configured = enable_bits;
         set_size = $countones(configured) / 4;
         first_set = random_channels(set_size, ~configured);
         second_set = random_channels(set_size, ~configured | first_set);
+
+        // no frame can finish within a frame period, so every frame goes out as silence
+        if (test_name == "overrun")
+            set_modes(first_pulse + 2, EXPECT_SILENCE);
 
         for (f = 1; f < case_frames + 2; f = f + 1) begin
             wait_position(first_pulse + f, 64);
@@ -799,6 +824,26 @@ module musselshell_tb;
                     expect_register(REG_IRQ_STATUS, 16'h0001, "bist finished");
                     spi_write(REG_IRQ_STATUS, 16'h0001);
                     expect_register(REG_IRQ_STATUS, 16'h0000, "bist interrupt cleared");
+                    if (irq !== 1'b0)
+                        fail("irq high after IRQ_STATUS was cleared");
+                    irq_allowed = 1'b0;
+                end
+            end
+
+            // overrun flag and its interrupt
+            if (test_name == "overrun") begin
+                if (f == 1) begin
+                    spi_write(REG_CONTROL, 16'h0020);
+                    irq_allowed = 1'b1;
+                end
+                if (f == 3) begin
+                    expect_register(REG_STATUS, 16'h0008, "frame overrun");
+                    expect_register(REG_IRQ_STATUS, 16'h0002, "frame overrun");
+                    if (irq !== 1'b1)
+                        fail("irq low after a frame overrun with its enable set");
+                    spi_write(REG_CONTROL, 16'h0000);
+                    spi_write(REG_IRQ_STATUS, 16'h0002);
+                    expect_register(REG_IRQ_STATUS, 16'h0000, "overrun interrupt cleared");
                     if (irq !== 1'b0)
                         fail("irq high after IRQ_STATUS was cleared");
                     irq_allowed = 1'b0;
@@ -836,7 +881,10 @@ module musselshell_tb;
             end
         end
         wait_position(first_pulse + case_frames + 2, 16);
-        check_no_overrun();
+        if (test_name == "overrun")
+            expect_register(REG_STATUS, 16'h0008, "frame overrun at the end");
+        else
+            check_no_overrun();
 
         // A frame goes out only if its last Sout write is seen before bit period SEND_BIT. The frame pulse
         // reaches the core one bit period late through the tdm_fs input register, and the synchroniser,
@@ -845,7 +893,11 @@ module musselshell_tb;
         frame_limit = $rtoi((SEND_BIT - 1) * tdm_ns / period_ns) - CROSSING_CYCLES;
         if (frame_cycles_reads == 0 || frame_cycles_max == 0)
             fail_summary("FRAME_CYCLES never read as nonzero");
-        if (frame_cycles_max > frame_limit)
+        if (test_name == "overrun") begin
+            if (frame_cycles_max <= frame_length)
+                fail_summary($sformatf("FRAME_CYCLES %0d in an overrun, frame of %0d cycles",
+                                       frame_cycles_max, frame_length));
+        end else if (frame_cycles_max > frame_limit)
             fail_summary($sformatf("FRAME_CYCLES %0d exceeds the limit of %0d in a %0d-cycle frame",
                                    frame_cycles_max, frame_limit, frame_length));
         if (test_name == "workload")
