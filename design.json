@@ -58,7 +58,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 16,
+    "seconds": 18,
     "plusargs": [
       "+test=workload +case=workload +frames=40",
       "+test=idle +case=idle +frames=8",
@@ -67,7 +67,8 @@
       "+test=enable +case=partial +frames=16 +tdm_ns=30.5175",
       "+test=spi",
       "+test=resets +case=partial +frames=16 +seed=1 +tdm_ns=30.5175",
-      "+test=converge +case=converge +frames=160 +tdm_ns=30.5175"
+      "+test=converge +case=converge +frames=160 +tdm_ns=30.5175",
+      "+test=overrun +case=workload +frames=40 +tdm_ns=30.5175"
     ]
   },
   "spec": "doc/specification.rst",

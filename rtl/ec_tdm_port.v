@@ -230,20 +230,39 @@ module ec_tdm_port (
     // processed frame complete
     // A level flag rather than a toggle, so that a core reset can never look
     // like a finished frame to the TDM side.
-    reg frame_complete;
+    // In an overrun the core finishes an older frame after the handover, so a
+    // frame_done counts only if the sweep that began the frame (its first
+    // write, Rout of channel 0) came after the read bank moved. A sweep write
+    // seen with frame_start read channel 0 from the old bank and is ignored.
+    wire sweep_begins;
+    reg  frame_taken;
+    reg  frame_complete;
+
+    assign sweep_begins = rout_we & (wr_channel == 5'd0);
 
     always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n)
+        if (!core_rst_n) begin
+            frame_taken    <= 1'b0;
             frame_complete <= 1'b0;
-        else if (frame_toggle_moved)
-            frame_complete <= 1'b0;
-        else if (frame_done)
-            frame_complete <= 1'b1;
+        end else begin
+            if (frame_toggle_moved | frame_start)
+                frame_taken <= 1'b0;
+            else if (sweep_begins)
+                frame_taken <= 1'b1;
+
+            if (frame_toggle_moved)
+                frame_complete <= 1'b0;
+            else if (frame_done & frame_taken)
+                frame_complete <= 1'b1;
+        end
     end
 
     // transmit frame buffers, one gate per bank and group of eight channels
     // The core writes the bank that it reads, so the TDM side knows the
-    // finished bank from its own receive bank.
+    // finished bank from its own receive bank. Writes are blocked once the
+    // frame is complete, because the TDM side may already be reading that bank
+    // and a core that takes the same frame twice after an overrun would
+    // overwrite it.
     wire [511:0] sout_words;
     wire [511:0] rout_words;
     wire [5:0]   write_entry;
@@ -258,7 +277,7 @@ module ec_tdm_port (
             wire group_write;
             wire gclk;
 
-            assign group_write = (sout_we | rout_we) & (write_entry[5:3] == GROUP);
+            assign group_write = (sout_we | rout_we) & ~frame_complete & (write_entry[5:3] == GROUP);
 
             ec_clock_gate u_gate (
                 .clk         (clk),

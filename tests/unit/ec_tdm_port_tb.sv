@@ -6,7 +6,7 @@ module ec_tdm_port_tb;
     localparam real CLK_HALF  = 4.8075;
     localparam real TDM_CLOCK = 2.0 * TDM_HALF;
     localparam real CLK_CLOCK = 2.0 * CLK_HALF;
-    localparam int  FRAMES    = 40;
+    localparam int  FRAMES    = 46;
 
     reg tdm_clk = 1'b0;
     reg clk = 1'b0;
@@ -186,11 +186,56 @@ module ec_tdm_port_tb;
     // core model: read the handed-over frame, write Sout and Rout, then frame_done
     // Inputs change 1 ns after the clock edge, because Verilator lets a flop
     // behind the kit's clock gate see a bench assignment made at the edge.
-    task automatic process_frame(input int frame);
-        int handed;
-        handed = frame - 1;
-        #1;
-        for (int c = 0; c < 32 && core_rst_n; c++) begin
+    // As in the sequencer, a frame_start during processing waits for the frame
+    // in hand to finish, and the frame handed over last is taken then.
+    int handed_last = -1;
+    bit start_waiting = 1'b0;
+    bit early_sweep [0:FRAMES+4];
+    bit taken_twice [0:FRAMES+4];
+
+    initial begin
+        for (int f = 0; f <= FRAMES + 4; f++) begin
+            early_sweep[f] = 1'b0;
+            taken_twice[f] = 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            start_waiting = 1'b0;
+        end else if (frame_start) begin
+            start_waiting = 1'b1;
+            handed_last   = stream_frame - 1;
+        end
+    end
+
+    // An early sweep writes channel 0 in the frame_start cycle, as after a take
+    // one cycle before the handover, and the model goes on from channel 1 when
+    // it sees frame_start an edge later. A second take writes other codes.
+    always @(posedge frame_start) begin
+        if (early_sweep[stream_frame]) begin
+            #1;
+            wr_channel = 5'd0;
+            rout_we    = 1'b1;
+            rout_code  = rd_rin_of(stream_frame - 1, 0);
+            sout_we    = 1'b1;
+            sout_code  = ~rd_sin_of(stream_frame - 1, 0);
+        end
+    end
+
+    task automatic process_frame(input int handed, input bit second_take);
+        int       frame;
+        bit       early;
+        int       first_channel;
+        reg [7:0] offset;
+
+        frame  = handed + 1;
+        early  = early_sweep[frame] && !second_take;
+        offset = second_take ? 8'h5A : 8'h00;
+        first_channel = early ? 1 : 0;
+        rout_we = 1'b0;
+        sout_we = 1'b0;
+        for (int c = first_channel; c < 32 && core_rst_n; c++) begin
             rd_channel = c;
             @(posedge clk);
             if (rd_rin !== rd_rin_of(handed, c) || rd_sin !== rd_sin_of(handed, c))
@@ -199,9 +244,9 @@ module ec_tdm_port_tb;
             #1;
             wr_channel = c;
             rout_we    = 1'b1;
-            rout_code  = rd_rin;
+            rout_code  = rd_rin_of(handed, c) ^ offset;
             sout_we    = 1'b1;
-            sout_code  = ~rd_sin;
+            sout_code  = ~rd_sin_of(handed, c) ^ offset;
         end
         @(posedge clk);
         #1;
@@ -209,21 +254,29 @@ module ec_tdm_port_tb;
         sout_we = 1'b0;
         for (int i = 0; i < process_delay[frame] && core_rst_n; i++)
             @(posedge clk);
-        if (core_rst_n && stream_frame == frame) begin
+        if (core_rst_n) begin
             #1;
             frame_done = 1'b1;
+            if (!second_take)
+                sent_ok[frame] = !early && handed_last == handed && stream_frame == frame && stream_bit <= 1018;
             @(posedge clk);
             #1;
             frame_done = 1'b0;
-            sent_ok[frame] = process_delay[frame] <= 12850;
         end
     endtask
 
     initial begin
+        int taken;
         forever begin
             @(posedge clk);
-            if (frame_start)
-                process_frame(stream_frame);
+            #1;
+            if (start_waiting && core_rst_n) begin
+                start_waiting = 1'b0;
+                taken = handed_last;
+                process_frame(taken, 1'b0);
+                if (taken_twice[taken + 1])
+                    process_frame(taken, 1'b1);
+            end
         end
     end
 
@@ -377,6 +430,16 @@ module ec_tdm_port_tb;
         // TDM reset just after a frame pulse, in a frame of the other toggle value
         wait_bit(31, 20);
         tdm_reset_pulse(100);
+
+        // overrun, frames 35 and 36 finish after the next handover but before
+        // its bit 1020, and frame 37 waits but finishes in time
+        process_delay[36] = 16000;
+        process_delay[37] = 12000;
+
+        // a sweep that begins with the handover, then a frame taken twice
+        early_sweep[41] = 1'b1;
+        taken_twice[43] = 1'b1;
+        process_delay[43] = 1000;
 
         wait_bit(FRAMES, 1000);
         $display("frames checked %0d, slots checked %0d, frame_start pulses %0d", checked_frames, checked_slots,
