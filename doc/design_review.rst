@@ -31,10 +31,10 @@ second review of the plan. A test or run that does not exist yet is marked as pl
    * - R3
      - An 80 um bridge gave about 199 usable tracks for about 330 crossing signals, so global routing would overflow.
      - serious
-     - Bridge of 100 um, banks 2 and 3 muxed in channel N, their addresses from a copy of the turn counter, one BIST
-       generator for each channel. The count from the module port lists is still 306 nets against 235 tracks, so the
-       width remains open.
-     - bridge track budget in the floorplan document, and the global route of run 07
+     - Banks 2 and 3 muxed in channel N, their addresses from a copy of the turn counter, one BIST generator for each
+       channel. A 100 um bridge still overflowed (run 07: 6,092), so the bridge is 160 um wide.
+     - bridge track budget in the floorplan document, global routes of runs 07 and 08 (run 08: no overflow in the
+       bridge)
    * - R4
      - About 1,800 flip-flops stayed clocked in idle, giving an idle ratio of 30 to 40% against a limit of 15%.
      - serious

@@ -52,8 +52,9 @@ none on edges that touch the core boundary or another macro.
 Core and die size
 -----------------
 
-The core width is the row width, 784.48 + 2 x 685.49 + 100 = 2,255.46 um, rounded up to the site grid of 0.48 um, which
-gives 2,255.52 um. The core height is four rows and two channels, 4 x 385.37 + 2h = 1,541.48 + 2h.
+The core width is the row width. The planning figures below use the plan's 100 um bridge, 784.48 + 2 x 685.49 + 100 =
+2,255.46 um, rounded up to the site grid of 0.48 um, which gives 2,255.52 um. The 160 um bridge of the implementation
+adds 60 um (core 2,320.32 um wide in run 08). The core height is four rows and two channels, 4 x 385.37 + 2h = 1,541.48 + 2h.
 
 The standard cells must fill 52% of the area that the macros and their halos leave free. That free area consists of the
 following parts.
@@ -78,7 +79,7 @@ core                             2,255.52 x 2,229.44 um    estimate
 free area                        1.742 mm2                 estimate
 utilization of the free area     48.8 to 51.7%             cell area 0.85 to 0.9 mm2, estimate
 die                              2,980 x 2,980 um          estimate
-cell area from first synthesis   not yet available
+cell area from first synthesis   0.895 mm2, run 08             core 2,320.32 x 2,169.72 um, die 3,050 um
 ================================ ========================= =====================================
 
 Each side of the die carries, from the die edge inward, 70 um for the seal ring, the 70 um bond pads, the 180 um pad cells
@@ -122,10 +123,12 @@ total                                                                         30
 =================================================================== ========= ======
 
 The plan's figure of about 150 nets counted only the buses, a few controls and the BIST signals. With the port lists as
-they stand, the 100 um bridge carries 306 nets on 235 tracks (130%), and global routing will overflow there. A bridge of
-160 um gives (333 - 12) x 1.2 = 385 tracks, a use of 79%, and widens the core and the die by 60 um (die 3,040 um).
-This must be settled before the first full pass. The global route of that pass is the check that covers it, and it must
-show no overflow in the bridge.
+they stand, a 100 um bridge carries 306 nets on 235 tracks (130%). At two lanes the read and write-back buses of banks 2
+and 3 carry 32 bits, which takes the count to about 242, still over the supply once repair buffers and the clock trunk
+are added. The global route of run 07 confirmed it: with a 100 um bridge it overflowed 6,092 times, mostly nets that left
+the bridge for the gaps beside the west and east pads. The bridge is therefore 160 um wide, which gives
+(333 - 12) x 1.2 = 385 tracks, and the global route of run 08 shows no overflow in the bridge (11 overflows in all, at
+the west pad entry). The core and the die are 60 um wider for it.
 
 Pin edges and logic placement
 -----------------------------

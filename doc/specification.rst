@@ -198,7 +198,10 @@ also wait until the canceller and suppressor are idle. ``FRAME_OVERRUN`` is set 
 the sweep or the turns. A BIST run lasts 10,250 cycles (March C- with a solid background).
 
 The TDM port hands a frame over at the frame pulse and transmits a frame only if the core has written it completely
-(``frame_done``) by bit period 1020 of the frame before. Otherwise the frame goes out as the silence code. Channels
+(``frame_done``) by bit period 1020 of the frame before. Otherwise the frame goes out as the silence code. The port takes the sweep's first write (Rout of channel 0) as
+the start of a frame's writes and counts only a ``frame_done`` that follows it, and a completed bank takes no more
+writes until the next handover. On an overrun, a frame that waits for the one in processing reads the bank handed over
+last, so its codes can mix two frames, and it is not sent unless it is completed in time. Channels
 that share a slot all receive it, and the lowest of them transmits. An unmapped channel reads the silence code of its
 law.
 

@@ -16,6 +16,7 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 05    global placement, CI   -1.27    -27.50   -0.69   not run          973,707      this table
 06    detailed placement     -0.02    -0.02    0.03    not run          973,707      this table
 07    global route           -0.21    -2.15    0.01    6,092            895,356      r07_two_lanes.rst
+08    global route           -0.17    -1.24    0.03    11               895,356      r08_wide_bridge.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
