@@ -1,9 +1,9 @@
 Musselshell-EC design review
 ============================
 
-The plan was reviewed against the requirements by reviewers who had no part in it. Each finding was shown with a concrete
-failing case, and the plan was fixed before design work. Findings R1 to R12 come from the first review and S1 to S6 from a
-second review of the plan. A test or run that does not exist yet is marked as planned.
+The table keeps the faults found in the plan before design work, each with the concrete case that fails, the fix taken
+into the specification and the test or run that covers it. Findings R1 to R12 come from the first review of the plan and
+S1 to S6 from a second one. A test or run that does not exist yet is marked as planned.
 
 .. list-table::
    :header-rows: 1
