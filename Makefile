@@ -34,7 +34,7 @@ synth: $(FLOW_WORK)/1_synth.odb
 $(eval $(call content_stamp,synth,$(VERILOG_FILES) $(SDC_FILE) flow/config.mk))
 $(FLOW_WORK)/1_synth.odb: $(STAMPS)/synth.sha
 	mkdir -p $(FLOW_WORK) $(STAGE_LOG)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
 		WORK_HOME=$(abspath $(FLOW_WORK))/orfs NUM_CORES=$(NUM_CORES) \
 		VERILOG_FILES="$(abspath $(VERILOG_FILES))" synth
 	cp $(ORFS_RESULTS)/1_synth.odb $@
