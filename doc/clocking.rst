@@ -96,7 +96,8 @@ error, step and power (groups of eight)       a turn of a channel in the group, 
 suppressor datapath                           a block or a sample step runs                     no
 level controller                              a sample step runs                                no
 core half of the Sout and Rout buffers        the sweep or a Sout write                         32 cycles a frame
-TDM frame buffers (``tdm_clk``)               a code of the slot group is received or sent      one cycle a slot
+TDM frame buffers (``tdm_clk``), eight         a code of a channel in the group is written       one cycle a slot
+channels and one bank a gate
 register file                                 an SPI write is applied                           no
 BIST engine                                   a run                                             no
 sequencer turn state                          the frame's processing                            32 cycles a frame
@@ -114,8 +115,11 @@ flip-flop clocked at 104 MHz, clock share included, the budget allows about 1,00
 In idle a frame consists of the 32-cycle sweep, so the gated groups above open for well under 1% of the cycles. The
 ungated flip-flops (synchronisers, frame detector, sequencer frame state) number about 150 in the core domain, and the
 TDM serial side runs about 50 at 8.192 MHz, equal to 4 at 104 MHz. With the core clock trunk up to the gates this gives
-about 1 mW, roughly 5% of full load. These counts are estimates. The first synthesis counts the flip-flops clocked in
-idle, and the idle-power script gives the figure from the bench's idle run.
+about 1 mW, roughly 5% of full load. These counts are estimates. The first two-lane synthesis has 112 of its 8,353
+flip-flops on ungated clocks (``scripts/idle_flops.py``): 29 on ``clk``, 59 on ``tdm_clk`` and 24 on ``spi_sclk``. The TDM
+buffers are gated by groups of eight channels, so each received code clocks 128 flip-flops (about 8,192 a frame, or
+about 630 flip-flops at 104 MHz, about 1.9 mW by the figure above). The idle-power script is to give the figure from the
+bench's idle run.
 
 Clock-domain crossings
 ----------------------
