@@ -17,6 +17,7 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 06    detailed placement     -0.02    -0.02    0.03    not run          973,707      this table
 07    global route           -0.21    -2.15    0.01    6,092            895,356      r07_two_lanes.rst
 08    global route           -0.17    -1.24    0.03    11               895,356      r08_wide_bridge.rst
+09    detailed placement     -0.11    -0.63    0.03    not run          895,924      this table
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
@@ -27,3 +28,6 @@ passed in func, shift and bist, and the floorplan check passed. The early sign-o
 its lock, constrained and exceptions checks and failed its sdc check, because the limits give no port entry for the
 scan ports in func and bist, for the functional ports in shift, for irq and bist_fail, or for the clk and rst_n
 drivers. Global routing for congestion has not been run yet.
+
+Run 09 is run 08's floorplan on the RTL of commit ``a4976dc``, which adds the TDM port's overrun fix. It was placed
+only, with no global route.
