@@ -16,7 +16,7 @@ STAMPS = $(FLOW_WORK)/stamps
 
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE
-	@mkdir -p $$(@D)
+	@mkdir -p $$(@D) $(STAGE_LOG)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -26,7 +26,7 @@ FORCE:
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 STAGE_LOG = $(FLOW_WORK)/logs
 
-.PHONY: synth floorplan place ci-flow congestion image check-floorplan check-placed clean-flow timing-placed
+.PHONY: synth floorplan place cts route final ci-flow congestion image check-floorplan check-placed clean-flow timing-placed
 
 # synthesis
 synth: $(FLOW_WORK)/1_synth.odb
@@ -43,7 +43,7 @@ $(FLOW_WORK)/1_synth.odb: $(STAMPS)/synth.sha
 # floorplan, macros and power grid
 floorplan: $(FLOW_WORK)/2_3_pdn.odb
 
-$(eval $(call content_stamp,2_1_floorplan,flow/floorplan.tcl flow/corners.tcl))
+$(eval $(call content_stamp,2_1_floorplan,flow/floorplan.tcl flow/scan_replace.tcl flow/corners.tcl))
 $(FLOW_WORK)/2_1_floorplan.odb: $(FLOW_WORK)/1_synth.odb $(STAMPS)/2_1_floorplan.sha
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(STAGE_LOG)/2_1_floorplan.log
 
@@ -56,28 +56,66 @@ $(FLOW_WORK)/2_3_pdn.odb: $(FLOW_WORK)/2_2_macros.odb $(STAMPS)/2_3_pdn.sha
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(STAGE_LOG)/2_3_pdn.log
 
 # placement
-place: $(FLOW_WORK)/3_3_place.odb
+place: $(FLOW_WORK)/3_4_place.odb
 
 $(eval $(call content_stamp,3_1_global,flow/global_place.tcl))
 $(FLOW_WORK)/3_1_global.odb: $(FLOW_WORK)/2_3_pdn.odb $(STAMPS)/3_1_global.sha
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(STAGE_LOG)/3_1_global.log
 
-$(eval $(call content_stamp,3_2_repair,flow/repair.tcl))
-$(FLOW_WORK)/3_2_repair.odb: $(FLOW_WORK)/3_1_global.odb $(STAMPS)/3_2_repair.sha
-	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGE_LOG)/3_2_repair.log
+$(eval $(call content_stamp,3_2_scan,flow/scan_stitch.tcl))
+$(FLOW_WORK)/3_2_scan.odb: $(FLOW_WORK)/3_1_global.odb $(STAMPS)/3_2_scan.sha
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(STAGE_LOG)/3_2_scan.log
 
-$(eval $(call content_stamp,3_3_place,flow/detail_place.tcl))
-$(FLOW_WORK)/3_3_place.odb: $(FLOW_WORK)/3_2_repair.odb $(STAMPS)/3_3_place.sha
-	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(STAGE_LOG)/3_3_place.log
+$(eval $(call content_stamp,3_3_repair,flow/repair.tcl))
+$(FLOW_WORK)/3_3_repair.odb: $(FLOW_WORK)/3_2_scan.odb $(STAMPS)/3_3_repair.sha
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGE_LOG)/3_3_repair.log
+
+$(eval $(call content_stamp,3_4_place,flow/detail_place.tcl))
+$(FLOW_WORK)/3_4_place.odb: $(FLOW_WORK)/3_3_repair.odb $(STAMPS)/3_4_place.sha
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(STAGE_LOG)/3_4_place.log
+
+# clock trees, then repair with the trees' latencies
+cts: $(FLOW_WORK)/4_2_cts.odb
+
+$(eval $(call content_stamp,4_1_cts,flow/cts.tcl))
+$(FLOW_WORK)/4_1_cts.odb: $(FLOW_WORK)/3_4_place.odb $(STAMPS)/4_1_cts.sha
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGE_LOG)/4_1_cts.log
+
+$(eval $(call content_stamp,4_2_cts,flow/cts_repair.tcl))
+$(FLOW_WORK)/4_2_cts.odb: $(FLOW_WORK)/4_1_cts.odb $(STAMPS)/4_2_cts.sha
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(STAGE_LOG)/4_2_cts.log
+
+# routing
+route: $(FLOW_WORK)/5_2_route.odb
+
+$(eval $(call content_stamp,5_1_grt,flow/global_route.tcl))
+$(FLOW_WORK)/5_1_grt.odb: $(FLOW_WORK)/4_2_cts.odb $(STAMPS)/5_1_grt.sha
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(STAGE_LOG)/5_1_grt.log
+
+$(eval $(call content_stamp,5_2_route,flow/detail_route.tcl))
+$(FLOW_WORK)/5_2_route.odb: $(FLOW_WORK)/5_1_grt.odb $(STAMPS)/5_2_route.sha
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log
+
+# fill cells, final views and the GDS with its seal ring
+final: $(FLOW_WORK)/6_final.gds
+
+$(eval $(call content_stamp,6_final,flow/final.tcl))
+$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_2_route.odb $(STAMPS)/6_final.sha
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_LOG)/6_final.log
+
+$(eval $(call content_stamp,6_gds,flow/gds.sh))
+$(FLOW_WORK)/6_final.gds: $(FLOW_WORK)/6_final.odb $(STAMPS)/6_gds.sha
+	DESIGN_NAME=$(DESIGN_NAME) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" ADDITIONAL_GDS="$(ADDITIONAL_GDS)" \
+		bash flow/gds.sh 2>&1 | tee $(STAGE_LOG)/6_gds.log
 
 # congestion, judged by global routing only
 congestion: $(FLOW_WORK)/congestion.rpt
 
 $(eval $(call content_stamp,congestion,flow/congestion.tcl))
-$(FLOW_WORK)/congestion.rpt: $(FLOW_WORK)/3_3_place.odb $(STAMPS)/congestion.sha
+$(FLOW_WORK)/congestion.rpt: $(FLOW_WORK)/3_4_place.odb $(STAMPS)/congestion.sha
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(STAGE_LOG)/4_congestion.log
 
-IMAGE_ODB ?= $(FLOW_WORK)/3_3_place.odb
+IMAGE_ODB ?= $(FLOW_WORK)/3_4_place.odb
 IMAGE_PNG ?= $(FLOW_WORK)/musselshell_placed.png
 export IMAGE_ODB IMAGE_PNG
 
@@ -97,7 +135,7 @@ check-floorplan: $(CHECK_ODB)
 	grep -q "^check_floorplan: PASS" $(STAGE_LOG)/check_floorplan.log
 
 check-placed:
-	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_WORK)/3_3_place.odb CHECK_CELLS=1
+	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_WORK)/3_4_place.odb CHECK_CELLS=1
 
 MODES = func shift bist capture
 
@@ -117,7 +155,7 @@ clean-flow:
 # unit and project tests
 UNIT_TESTS = tests/unit/run_canceller.sh tests/unit/run_suppressor.sh tests/unit/run_tdmspi.sh tests/unit/run_seqtop.sh
 
-.PHONY: test unit bist-fault long ci ci-signoff
+.PHONY: test unit bist-fault long xprop ci ci-signoff
 
 unit:
 	for script in $(UNIT_TESTS); do bash $$script || exit 1; done
@@ -128,7 +166,10 @@ bist-fault:
 long:
 	bash tests/long/run.sh
 
-test: unit bist-fault long
+xprop:
+	bash tests/xprop/run.sh
+
+test: unit bist-fault long xprop
 
 # continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
 ci-signoff:
@@ -139,11 +180,11 @@ ci:
 
 # placed timing of one mode, with ideal clocks and placement parasitics
 MODE ?= func
-timing-placed: $(FLOW_WORK)/3_3_place.odb
+timing-placed: $(FLOW_WORK)/3_4_place.odb
 	MODE=$(MODE) $(OPENROAD) flow/sta_placed.tcl 2>&1 | tee $(STAGE_LOG)/timing_placed_$(MODE).log
 
 # functional paths into and out of the macros, at least 0.5 ns of setup slack at slow
-MACRO_SLACK_ODB ?= $(FLOW_WORK)/3_3_place.odb
+MACRO_SLACK_ODB ?= $(FLOW_WORK)/3_4_place.odb
 export MACRO_SLACK_ODB
 macro-slack: $(MACRO_SLACK_ODB)
 	MODE=$(MODE) $(OPENROAD) flow/macro_slack.tcl 2>&1 | tee $(STAGE_LOG)/macro_slack_$(MODE).log

@@ -1,4 +1,4 @@
-read_db $::env(FLOW_WORK)/3_3_place.odb
+read_db $::env(FLOW_WORK)/3_4_place.odb
 source flow/corners.tcl
 read_sdc $::env(SDC_FILE)
 

@@ -1,4 +1,4 @@
-read_db $::env(FLOW_WORK)/3_2_repair.odb
+read_db $::env(FLOW_WORK)/3_3_repair.odb
 source flow/corners.tcl
 read_sdc $::env(SDC_FILE)
 
@@ -23,4 +23,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -corner slow
 
-write_db $::env(FLOW_WORK)/3_3_place.odb
+write_db $::env(FLOW_WORK)/3_4_place.odb

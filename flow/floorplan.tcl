@@ -1,5 +1,6 @@
 read_db $::env(FLOW_WORK)/1_synth.odb
 source flow/corners.tcl
+source flow/scan_replace.tcl
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -123,7 +124,14 @@ initialize_floorplan -site CoreSite -die_area [list 0 0 $die $die] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 puts [format "floorplan: die %.2f um square, core %.2f x %.2f um at (%.2f, %.2f)" \
     $die $core_width $core_height $core_x $core_y]
-source $::env(PLATFORM_DIR)/make_tracks.tcl
+
+# tracks
+# Upright layers follow the 0.48 um site and level ones the 0.42 um row grid, so that pins meet tracks.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # tie cells
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]

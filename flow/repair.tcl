@@ -1,4 +1,4 @@
-read_db $::env(FLOW_WORK)/3_1_global.odb
+read_db $::env(FLOW_WORK)/3_2_scan.odb
 source flow/corners.tcl
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
@@ -20,4 +20,4 @@ report_worst_slack -min
 report_tns
 global_connect
 
-write_db $::env(FLOW_WORK)/3_2_repair.odb
+write_db $::env(FLOW_WORK)/3_3_repair.odb

@@ -1,0 +1,67 @@
+read_db $::env(FLOW_WORK)/4_2_cts.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# macro antenna diodes
+# The SRAM abstracts state no antenna areas, so check_antennas cannot see charge on their pins. A diode goes
+# beside each macro input and beside each gate that a macro output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            add_diode $net $x $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lassign [[$load getInst] getLocation] x y
+                    add_diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "global_route: $diodes macro antenna diodes"
+detailed_placement
+global_connect
+
+# routing resources
+# Metal2 is reduced most, since the macro pins and the bridge crowd it.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+pin_access
+global_route -congestion_report_file $::env(FLOW_WORK)/5_1_congestion.rpt -verbose
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(FLOW_WORK)/5_1_grt.odb
+write_guides $::env(FLOW_WORK)/5_1_grt.guide

@@ -1,0 +1,200 @@
+read_db $::env(FLOW_WORK)/3_1_global.odb
+source flow/corners.tcl
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock trees
+# A flip-flop's tree is the root that its clock pin reaches through gates, buffers and inverters: the clk pad or
+# one of the test clock muxes. An odd count of inverters marks a falling-edge flip-flop.
+proc clock_root {iterm} {
+    set inverted 0
+    set net [$iterm getNet]
+    while 1 {
+        set driver {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq {}} {
+            error "scan_stitch: clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            sg13g2_slgcp_* {
+                set net [[$inst findITerm CLK] getNet]
+            }
+            sg13g2_buf_* {
+                set net [[$inst findITerm A] getNet]
+            }
+            sg13g2_inv_* {
+                set inverted [expr {!$inverted}]
+                set net [[$inst findITerm A] getNet]
+            }
+            sg13g2_mux2_* -
+            sg13g2_IOPadIn {
+                return [list [$inst getName] $inverted]
+            }
+            default {
+                error "scan_stitch: clock of [[$iterm getInst] getName] passes $master"
+            }
+        }
+    }
+}
+
+# flip-flops by tree
+# Falling-edge flip-flops go first, so that no chain passes from a rising to a falling edge. Trees follow in
+# fixed order, and a chain that passes from one to the next gets a lockup latch.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+set roots {}
+foreach inst $flops {
+    lassign [clock_root [$inst findITerm CLK]] root inverted
+    dict lappend groups [list $inverted $root] $inst
+    if {$root ni $roots} {
+        lappend roots $root
+    }
+}
+set order {}
+foreach inverted {1 0} {
+    foreach root [lsort $roots] {
+        if {[dict exists $groups [list $inverted $root]]} {
+            lappend order [list $inverted $root]
+        }
+    }
+}
+
+# order by location
+# Each tree is swept in bands of rows, in alternate directions.
+set band [expr {round(40.0 * $dbu)}]
+set sequence {}
+foreach key $order {
+    set keyed {}
+    foreach inst [dict get $groups $key] {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend sequence [lindex $item 2]
+    }
+    puts "scan_stitch: tree [lindex $key 1][expr {[lindex $key 0] ? " (falling edge)" : ""}] [llength [dict get $groups $key]] flip-flops"
+}
+
+# synchroniser stages
+# A synchroniser's second stage follows its first, so no chain ends on a first stage and the first stage feeds
+# only its own successor.
+set second {}
+foreach inst $sequence {
+    if {[string match *stage1\$* [$inst getName]]} {
+        set loads {}
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "scan_stitch: first stage [$inst getName] has [llength $loads] successors"
+        }
+        dict set second $inst [lindex $loads 0]
+    }
+}
+set moved [dict values $second]
+set merged {}
+foreach inst $sequence {
+    if {$inst in $moved} continue
+    lappend merged $inst
+    if {[dict exists $second $inst]} {
+        lappend merged [dict get $second $inst]
+    }
+}
+set sequence $merged
+
+# chains
+# Four chains of equal length; a cut that would end a chain on a first stage moves by one.
+set chains 4
+set total [llength $sequence]
+set cuts {0}
+for {set chain 1} {$chain < $chains} {incr chain} {
+    set cut [expr {($total * $chain + $chains / 2) / $chains}]
+    if {[dict exists $second [lindex $sequence [expr {$cut - 1}]]]} {
+        incr cut
+    }
+    lappend cuts $cut
+}
+lappend cuts $total
+
+set tie_master [$db findMaster sg13g2_tiehi]
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set scan_in_pads {pad_s_scan_in0 pad_s_scan_in1 pad_e_scan_in2 pad_e_scan_in3}
+set scan_out_pads {pad_e_scan_out0 pad_e_scan_out1 pad_e_scan_out2 pad_e_scan_out3}
+set latches 0
+
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lrange $sequence [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+
+    # scan input
+    set scan_in [[[$block findInst [lindex $scan_in_pads $chain]] findITerm p2c] getNet]
+    set previous {}
+    foreach inst $members {
+        set scd [$inst findITerm SCD]
+        $scd disconnect
+        if {$previous eq {}} {
+            $scd connect $scan_in
+        } else {
+            set source [[$previous findITerm Q] getNet]
+            lassign [clock_root [$previous findITerm CLK]] previous_root previous_inverted
+            lassign [clock_root [$inst findITerm CLK]] root inverted
+            if {$root ne $previous_root && !$previous_inverted} {
+                # lockup latch, open while the launching clock is low
+                set name "scan_lockup_${chain}_$latches"
+                set latch [odb::dbInst_create $block $latch_master $name]
+                lassign [$previous getLocation] x0 y0
+                lassign [$inst getLocation] x1 y1
+                $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+                $latch setPlacementStatus PLACED
+                [$latch findITerm D] connect $source
+                [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+                set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+                $tie setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+                $tie setPlacementStatus PLACED
+                set tie_net [odb::dbNet_create $block "${name}_reset"]
+                [$tie findITerm L_HI] connect $tie_net
+                [$latch findITerm RESET_B] connect $tie_net
+                set source [odb::dbNet_create $block "${name}_q"]
+                [$latch findITerm Q] connect $source
+                puts "scan_stitch: chain $chain lockup latch from $previous_root to $root after [$previous getName]"
+                incr latches
+            }
+            $scd connect $source
+        }
+        set previous $inst
+    }
+
+    # scan output
+    # The output pad's tie cell gives way to the chain's last flip-flop.
+    set c2p [[$block findInst [lindex $scan_out_pads $chain]] findITerm c2p]
+    set tie_net [$c2p getNet]
+    $c2p disconnect
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+    $c2p connect [[$previous findITerm Q] getNet]
+    puts "scan_stitch: chain $chain [llength $members] flip-flops, from [[lindex $members 0] getName] to [$previous getName]"
+}
+puts "scan_stitch: $total flip-flops in $chains chains, $latches lockup latches"
+
+global_connect
+write_db $::env(FLOW_WORK)/3_2_scan.odb
+write_verilog $::env(FLOW_WORK)/3_2_scan.v
