@@ -90,16 +90,17 @@ cycle   work in the cycle                                         distance cover
 ======= ========================================================= ===========================
 0       ``syn`` read from registered address and enable           at the macro
 1       macro clock-to-output into the capture register           at the macro
-2       sum of 16 four-bit gains, compare, hold-off and recovery  beside ``syn``
-        counters, decision registered
-3       transport register                                        about 1,100 um
-4       transport register                                        about 1,200 um
+2       sum of 16 four-bit gains compared with the threshold,     beside ``syn``
+        near-end flag registered
+3       hold-off and recovery counters, decision registered       beside ``syn``
+4       transport register                                        about 2,300 um
 5       decision joins the channel's words at the write-back      in channel S
 ======= ========================================================= ===========================
 
-The heaviest logic cycle is cycle 2, an eight-bit adder tree of depth four and an 11-bit counter, well within one cycle.
-A repeated wire of 1.2 mm on Metal3 or Metal4 at slow is expected to take a fraction of a cycle. The distances and this
-wire delay are estimates until placement. The first write-back of word 0 follows in cycle 6.
+The adder tree and the compare were first formed in one cycle with the counters and the decision. Placed with ideal
+clocks, that cycle was the worst path of the design (run 09, -0.11 ns at slow), so the compare is registered on its own
+and the counters follow in cycle 3. A repeated wire of 2.3 mm on Metal3 or Metal4 at slow is expected to take about half a cycle. The distances and this
+wire delay are estimates until routing. The first write-back of word 0 follows in cycle 6.
 
 Port budgets
 ------------

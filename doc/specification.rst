@@ -248,8 +248,9 @@ cycle after turn start              action
 =================================== ==============================================================================
 0                                   ``syn`` read of the channel's gain word (address and enable from registers)
 1                                   gain word captured beside ``syn``
-2                                   adapt decision registered
-3, 4                                two transport registers toward the lanes
+2                                   sum of the gains compared with ``DT_THRESHOLD``, near-end flag registered
+3                                   adapt decision registered, hold-off and recovery counters updated
+4                                   transport register toward the lanes
 5                                   the decision joins the channel's words at the write-back stage
 =================================== ==============================================================================
 

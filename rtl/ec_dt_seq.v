@@ -106,9 +106,7 @@ module ec_dt_seq #(
     reg         recov_live;
     reg  [8:0]  reload_next;
     reg         reload_live;
-    reg  [10:0] hold_new;
-    reg  [8:0]  recov_new;
-    reg         decision;
+    reg         near_end;
 
     wire [351:0] hold_all;
     wire [287:0] recov_all;
@@ -325,11 +323,12 @@ module ec_dt_seq #(
             gain_sum = gain_sum + {4'd0, dt_gain[4*k +: 4]};
     end
 
-    wire        near_end = ~turn_fresh & (gain_sum > threshold_q);
     wire        step_up = near_end & power_now;
     wire        reload = step_up & hold_hit;
     wire        live = reload ? reload_live : recov_live;
     wire [10:0] hold_plus = hold_now + 11'd1;
+    wire [10:0] hold_new = (step_up & ~hold_hit) ? hold_inc : 11'd0;
+    wire [8:0]  recov_new = reload ? reload_next : recov_next;
 
     always @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -343,9 +342,7 @@ module ec_dt_seq #(
             recov_live <= 1'b0;
             reload_next <= 9'd0;
             reload_live <= 1'b0;
-            hold_new <= 11'd0;
-            recov_new <= 9'd0;
-            decision <= 1'b0;
+            near_end <= 1'b0;
             adapt_valid <= 1'b0;
             adapt <= 1'b0;
         end else begin
@@ -366,15 +363,14 @@ module ec_dt_seq #(
                 reload_live <= recovery_q != 9'd0;
             end
 
-            if (phase[2]) begin
-                hold_new <= (step_up & ~hold_hit) ? hold_inc : 11'd0;
-                recov_new <= reload ? reload_next : recov_next;
-                decision <= ~near_end | live;
-            end
+            // register the compare in cycle 2 and form the decision in cycle 3, because the gain sum, the compare
+            // and the counter update together miss the period at the slow corner
+            if (phase[2])
+                near_end <= ~turn_fresh & (gain_sum > threshold_q);
 
             adapt_valid <= phase[3];
             if (phase[3])
-                adapt <= decision;
+                adapt <= ~near_end | live;
         end
     end
 
