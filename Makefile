@@ -26,7 +26,7 @@ FORCE:
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 STAGE_LOG = $(FLOW_WORK)/logs
 
-.PHONY: synth floorplan place cts route final ci-flow congestion image check-floorplan check-placed clean-flow timing-placed
+.PHONY: synth floorplan place cts route final views ci-flow congestion image check-floorplan check-placed clean-flow timing-placed
 
 # synthesis
 synth: $(FLOW_WORK)/1_synth.odb
@@ -107,6 +107,18 @@ $(eval $(call content_stamp,6_gds,flow/gds.sh))
 $(FLOW_WORK)/6_final.gds: $(FLOW_WORK)/6_final.odb $(STAMPS)/6_gds.sha
 	DESIGN_NAME=$(DESIGN_NAME) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" ADDITIONAL_GDS="$(ADDITIONAL_GDS)" \
 		bash flow/gds.sh 2>&1 | tee $(STAGE_LOG)/6_gds.log
+
+# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+VIEW_DIR = build/views
+export VIEW_DIR
+
+views: $(FLOW_WORK)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(STAGE_LOG)/views_$$corner.log || exit 1; \
+	done
+	cp $(FLOW_WORK)/6_final.gds $(VIEW_DIR)/musselshell.gds
+	ls -l $(VIEW_DIR)
 
 # congestion, judged by global routing only
 congestion: $(FLOW_WORK)/congestion.rpt

@@ -138,9 +138,10 @@ SPI to core, access          request toggle, held     the SPI side holds address
                              address and data         ``spi_cs_n`` does not clear, then toggles the request.
                                                       ``ec_sync`` on ``clk``. A write takes effect within eight
                                                       core cycles of the 24th ``spi_sclk`` edge.
-core to SPI, read data       acknowledge toggle,      the core holds the read value from the access until the
-                             held read value          next read, and the dummy byte gives the SPI side 400 ns at
-                                                      20 MHz before it loads the value
+core to SPI, read data       held read value          the core holds the read value from the access until the
+                                                      next read, and the dummy byte gives the SPI side 400 ns at
+                                                      20 MHz before it loads the value. No signal returns to
+                                                      the SPI side, which relies on that time alone.
 core to TDM, configuration   ``slot_map``, ``law``    static. They may be changed only while ``CONTROL`` bit 0
                                                       holds the TDM port in reset.
 core to TDM, reset           ``CONTROL`` bit 0        asynchronous assertion, release through ``ec_reset_sync``

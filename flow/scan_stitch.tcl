@@ -46,48 +46,66 @@ proc clock_root {iterm} {
 }
 
 # flip-flops by tree
-# Falling-edge flip-flops go first, so that no chain passes from a rising to a falling edge. Trees follow in
-# fixed order, and a chain that passes from one to the next gets a lockup latch.
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
         lappend flops $inst
     }
 }
-set roots {}
 foreach inst $flops {
     lassign [clock_root [$inst findITerm CLK]] root inverted
     dict lappend groups [list $inverted $root] $inst
-    if {$root ni $roots} {
-        lappend roots $root
-    }
-}
-set order {}
-foreach inverted {1 0} {
-    foreach root [lsort $roots] {
-        if {[dict exists $groups [list $inverted $root]]} {
-            lappend order [list $inverted $root]
-        }
-    }
 }
 
 # order by location
 # Each tree is swept in bands of rows, in alternate directions.
 set band [expr {round(40.0 * $dbu)}]
-set sequence {}
-foreach key $order {
+dict for {key members} $groups {
     set keyed {}
-    foreach inst [dict get $groups $key] {
+    foreach inst $members {
         lassign [$inst getLocation] x y
         set row [expr {$y / $band}]
         set along [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $along $inst]
     }
+    set swept {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend sequence [lindex $item 2]
+        lappend swept [lindex $item 2]
     }
-    puts "scan_stitch: tree [lindex $key 1][expr {[lindex $key 0] ? " (falling edge)" : ""}] [llength [dict get $groups $key]] flip-flops"
+    dict set groups $key $swept
+    puts "scan_stitch: tree [lindex $key 1][expr {[lindex $key 0] ? " (falling edge)" : ""}] [llength $members] flip-flops"
 }
+
+# tree order
+# Falling-edge flip-flops go first, so that no chain passes from a rising to a falling edge. The SPI tree
+# follows, then the clk tree with the TDM tree in its middle, so that each change of tree is one that the
+# functional constraints already bound between clk and another clock, and every chain ends on a clk flip-flop.
+# Each change of tree gets a lockup latch.
+set order {}
+dict for {key members} $groups {
+    lassign $key inverted root
+    if {$inverted} {
+        lappend order {*}$members
+    }
+}
+foreach {key} [list {0 u_spi_clock_mux.u_cell}] {
+    if {[dict exists $groups $key]} {
+        lappend order {*}[dict get $groups $key]
+    }
+}
+set clk_flops [dict get $groups {0 pad_s_clk}]
+set half [expr {[llength $clk_flops] / 2}]
+lappend order {*}[lrange $clk_flops 0 [expr {$half - 1}]]
+if {[dict exists $groups {0 u_tdm_clock_mux.u_cell}]} {
+    lappend order {*}[dict get $groups {0 u_tdm_clock_mux.u_cell}]
+}
+lappend order {*}[lrange $clk_flops $half end]
+dict for {key members} $groups {
+    if {$key ni {{0 pad_s_clk} {0 u_spi_clock_mux.u_cell} {0 u_tdm_clock_mux.u_cell}} && ![lindex $key 0]} {
+        error "scan_stitch: unexpected clock tree [lindex $key 1]"
+    }
+}
+set sequence $order
 
 # synchroniser stages
 # A synchroniser's second stage follows its first, so no chain ends on a first stage and the first stage feeds
