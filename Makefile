@@ -66,11 +66,11 @@ $(eval $(call content_stamp,3_2_scan,flow/scan_stitch.tcl))
 $(FLOW_WORK)/3_2_scan.odb: $(FLOW_WORK)/3_1_global.odb $(STAMPS)/3_2_scan.sha
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(STAGE_LOG)/3_2_scan.log
 
-$(eval $(call content_stamp,3_3_repair,flow/repair.tcl))
+$(eval $(call content_stamp,3_3_repair,flow/repair.tcl flow/rebuffer_chains.tcl))
 $(FLOW_WORK)/3_3_repair.odb: $(FLOW_WORK)/3_2_scan.odb $(STAMPS)/3_3_repair.sha
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGE_LOG)/3_3_repair.log
 
-$(eval $(call content_stamp,3_4_place,flow/detail_place.tcl))
+$(eval $(call content_stamp,3_4_place,flow/detail_place.tcl flow/rebuffer_chains.tcl))
 $(FLOW_WORK)/3_4_place.odb: $(FLOW_WORK)/3_3_repair.odb $(STAMPS)/3_4_place.sha
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(STAGE_LOG)/3_4_place.log
 
@@ -81,7 +81,7 @@ $(eval $(call content_stamp,4_1_cts,flow/cts.tcl))
 $(FLOW_WORK)/4_1_cts.odb: $(FLOW_WORK)/3_4_place.odb $(STAMPS)/4_1_cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGE_LOG)/4_1_cts.log
 
-$(eval $(call content_stamp,4_2_cts,flow/cts_repair.tcl))
+$(eval $(call content_stamp,4_2_cts,flow/cts_repair.tcl flow/rebuffer_chains.tcl))
 $(FLOW_WORK)/4_2_cts.odb: $(FLOW_WORK)/4_1_cts.odb $(STAMPS)/4_2_cts.sha
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(STAGE_LOG)/4_2_cts.log
 

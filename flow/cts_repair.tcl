@@ -1,5 +1,6 @@
 read_db $::env(FLOW_WORK)/4_1_cts.odb
 source flow/corners.tcl
+source flow/rebuffer_chains.tcl
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
@@ -12,6 +13,8 @@ report_worst_slack -min
 # setup at slow, hold at fast
 # scan_en is freed for hold repair, so that the chains' short paths are padded too.
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+remove_rebuffer_chains
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins pad_s_scan_en/p2c]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -1,5 +1,6 @@
 read_db $::env(FLOW_WORK)/3_3_repair.odb
 source flow/corners.tcl
+source flow/rebuffer_chains.tcl
 read_sdc $::env(SDC_FILE)
 
 detailed_placement
@@ -8,6 +9,8 @@ report_worst_slack -max
 
 # Cells that the global placer left in halos move far when legalized, so setup is repaired once more.
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+remove_rebuffer_chains
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose

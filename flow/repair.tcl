@@ -1,5 +1,6 @@
 read_db $::env(FLOW_WORK)/3_2_scan.odb
 source flow/corners.tcl
+source flow/rebuffer_chains.tcl
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
@@ -14,6 +15,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # timing at both corners
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+remove_rebuffer_chains
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_worst_slack -max
 report_worst_slack -min

@@ -77,18 +77,11 @@ dict for {key members} $groups {
 }
 
 # tree order
-# Falling-edge flip-flops go first, so that no chain passes from a rising to a falling edge. The SPI tree
-# follows, then the clk tree with the TDM tree in its middle, so that each change of tree is one that the
-# functional constraints already bound between clk and another clock, and every chain ends on a clk flip-flop.
-# Each change of tree gets a lockup latch.
+# The SPI tree comes first, then the clk tree with the TDM tree in its middle, so that each change of tree is
+# one that the functional constraints already bound between clk and another clock, and every chain ends on a
+# clk flip-flop. The falling-edge flip-flops of the SPI tree follow its rising ones.
 set order {}
-dict for {key members} $groups {
-    lassign $key inverted root
-    if {$inverted} {
-        lappend order {*}$members
-    }
-}
-foreach {key} [list {0 u_spi_clock_mux.u_cell}] {
+foreach key {{0 u_spi_clock_mux.u_cell} {1 u_spi_clock_mux.u_cell}} {
     if {[dict exists $groups $key]} {
         lappend order {*}[dict get $groups $key]
     }
@@ -101,8 +94,8 @@ if {[dict exists $groups {0 u_tdm_clock_mux.u_cell}]} {
 }
 lappend order {*}[lrange $clk_flops $half end]
 dict for {key members} $groups {
-    if {$key ni {{0 pad_s_clk} {0 u_spi_clock_mux.u_cell} {0 u_tdm_clock_mux.u_cell}} && ![lindex $key 0]} {
-        error "scan_stitch: unexpected clock tree [lindex $key 1]"
+    if {$key ni {{0 pad_s_clk} {0 u_spi_clock_mux.u_cell} {1 u_spi_clock_mux.u_cell} {0 u_tdm_clock_mux.u_cell}}} {
+        error "scan_stitch: unexpected clock tree $key"
     }
 }
 set sequence $order
@@ -172,8 +165,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             set source [[$previous findITerm Q] getNet]
             lassign [clock_root [$previous findITerm CLK]] previous_root previous_inverted
             lassign [clock_root [$inst findITerm CLK]] root inverted
-            if {$root ne $previous_root && !$previous_inverted} {
-                # lockup latch, open while the launching clock is low
+            # A lockup latch, open while the launching clock is low, follows each rising edge flip-flop where
+            # the tree changes or the next flip-flop takes the falling edge. Before a falling edge it holds the
+            # bit until that edge, so that the falling edge flip-flop still takes one bit a period.
+            if {!$previous_inverted && ($root ne $previous_root || $inverted)} {
                 set name "scan_lockup_${chain}_$latches"
                 set latch [odb::dbInst_create $block $latch_master $name]
                 lassign [$previous getLocation] x0 y0
@@ -190,7 +185,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                 [$latch findITerm RESET_B] connect $tie_net
                 set source [odb::dbNet_create $block "${name}_q"]
                 [$latch findITerm Q] connect $source
-                puts "scan_stitch: chain $chain lockup latch from $previous_root to $root after [$previous getName]"
+                puts "scan_stitch: chain $chain lockup latch from $previous_root to $root[expr {$inverted ? " (falling edge)" : ""}] after [$previous getName]"
                 incr latches
             }
             $scd connect $source
