@@ -76,35 +76,11 @@ dict for {key members} $groups {
     puts "scan_stitch: tree [lindex $key 1][expr {[lindex $key 0] ? " (falling edge)" : ""}] [llength $members] flip-flops"
 }
 
-# tree order
-# The SPI tree comes first, then the clk tree with the TDM tree in its middle, so that each change of tree is
-# one that the functional constraints already bound between clk and another clock, and every chain ends on a
-# clk flip-flop. The falling-edge flip-flops of the SPI tree follow its rising ones.
-set order {}
-foreach key {{0 u_spi_clock_mux.u_cell} {1 u_spi_clock_mux.u_cell}} {
-    if {[dict exists $groups $key]} {
-        lappend order {*}[dict get $groups $key]
-    }
-}
-set clk_flops [dict get $groups {0 pad_s_clk}]
-set half [expr {[llength $clk_flops] / 2}]
-lappend order {*}[lrange $clk_flops 0 [expr {$half - 1}]]
-if {[dict exists $groups {0 u_tdm_clock_mux.u_cell}]} {
-    lappend order {*}[dict get $groups {0 u_tdm_clock_mux.u_cell}]
-}
-lappend order {*}[lrange $clk_flops $half end]
-dict for {key members} $groups {
-    if {$key ni {{0 pad_s_clk} {0 u_spi_clock_mux.u_cell} {1 u_spi_clock_mux.u_cell} {0 u_tdm_clock_mux.u_cell}}} {
-        error "scan_stitch: unexpected clock tree $key"
-    }
-}
-set sequence $order
-
 # synchroniser stages
 # A synchroniser's second stage follows its first, so no chain ends on a first stage and the first stage feeds
-# only its own successor.
+# only its own successor. Both stages always share a tree.
 set second {}
-foreach inst $sequence {
+foreach inst $flops {
     if {[string match *stage1\$* [$inst getName]]} {
         set loads {}
         foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
@@ -119,29 +95,61 @@ foreach inst $sequence {
     }
 }
 set moved [dict values $second]
-set merged {}
-foreach inst $sequence {
-    if {$inst in $moved} continue
-    lappend merged $inst
-    if {[dict exists $second $inst]} {
-        lappend merged [dict get $second $inst]
+dict for {key members} $groups {
+    set merged {}
+    foreach inst $members {
+        if {$inst in $moved} continue
+        lappend merged $inst
+        if {[dict exists $second $inst]} {
+            lappend merged [dict get $second $inst]
+        }
     }
+    dict set groups $key $merged
 }
-set sequence $merged
 
 # chains
-# Four chains of equal length; a cut that would end a chain on a first stage moves by one.
-set chains 4
-set total [llength $sequence]
-set cuts {0}
-for {set chain 1} {$chain < $chains} {incr chain} {
-    set cut [expr {($total * $chain + $chains / 2) / $chains}]
-    if {[dict exists $second [lindex $sequence [expr {$cut - 1}]]]} {
-        incr cut
+# Every chain starts and ends on clk flip-flops, so that the scan ports meet only the clk tree outside shift.
+# The SPI tree, rising edges first, sits in the middle of chain 0 and the TDM tree in the middle of chain 1. Each
+# change of tree is then one that the functional constraints already bound between clk and another clock. The
+# clk flip-flops fill the four chains to equal lengths in their swept order.
+dict for {key members} $groups {
+    if {$key ni {{0 pad_s_clk} {0 u_spi_clock_mux.u_cell} {1 u_spi_clock_mux.u_cell} {0 u_tdm_clock_mux.u_cell}}} {
+        error "scan_stitch: unexpected clock tree $key"
     }
-    lappend cuts $cut
 }
-lappend cuts $total
+proc group {key} {
+    global groups
+    if {[dict exists $groups $key]} {
+        return [dict get $groups $key]
+    }
+    return {}
+}
+set chains 4
+set inserted [list [concat [group {0 u_spi_clock_mux.u_cell}] [group {1 u_spi_clock_mux.u_cell}]] \
+    [group {0 u_tdm_clock_mux.u_cell}] {} {}]
+set clk_flops [group {0 pad_s_clk}]
+set total [llength $flops]
+set taken 0
+set chain_members {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {($total * ($chain + 1) + $chains / 2) / $chains - ($total * $chain + $chains / 2) / $chains}]
+    set count [expr {$length - [llength [lindex $inserted $chain]]}]
+    if {$chain == $chains - 1} {
+        set count [expr {[llength $clk_flops] - $taken}]
+    }
+    set end [expr {$taken + $count}]
+    if {[dict exists $second [lindex $clk_flops [expr {$end - 1}]]]} {
+        incr end
+    }
+    set own [lrange $clk_flops $taken [expr {$end - 1}]]
+    set split [expr {[llength $own] / 2}]
+    if {[dict exists $second [lindex $own [expr {$split - 1}]]]} {
+        incr split
+    }
+    lappend chain_members [concat [lrange $own 0 [expr {$split - 1}]] [lindex $inserted $chain] \
+        [lrange $own $split end]]
+    set taken $end
+}
 
 set tie_master [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
@@ -149,9 +157,8 @@ set scan_in_pads {pad_s_scan_in0 pad_s_scan_in1 pad_e_scan_in2 pad_e_scan_in3}
 set scan_out_pads {pad_e_scan_out0 pad_e_scan_out1 pad_e_scan_out2 pad_e_scan_out3}
 set latches 0
 
-
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set members [lrange $sequence [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+    set members [lindex $chain_members $chain]
 
     # scan input
     set scan_in [[[$block findInst [lindex $scan_in_pads $chain]] findITerm p2c] getNet]
