@@ -14,19 +14,19 @@ fit the tester's four channels.
 ========= ================ ================= ============ =============== ==============================
 chain     input pad        output pad        flip-flops   lockup latches  clock trees, in shift order
 ========= ================ ================= ============ =============== ==============================
-0         ``scan_in[0]``   ``scan_out[0]``   2,084        1               SPI, SPI falling edge, clk
-1         ``scan_in[1]``   ``scan_out[1]``   2,083        1               clk, TDM
-2         ``scan_in[2]``   ``scan_out[2]``   2,084        1               TDM, clk
+0         ``scan_in[0]``   ``scan_out[0]``   2,084        2               clk, SPI, SPI falling edge, clk
+1         ``scan_in[1]``   ``scan_out[1]``   2,083        2               clk, TDM, clk
+2         ``scan_in[2]``   ``scan_out[2]``   2,084        0               clk
 3         ``scan_in[3]``   ``scan_out[3]``   2,083        0               clk
 ========= ================ ================= ============ =============== ==============================
 
 The flow swaps every flip-flop for ``sg13g2_sdfrbpq_1`` before the floorplan and stitches the chains after global
-placement. Within each clock tree the flip-flops are taken in bands of rows, in alternate directions, and the whole order
-is cut into four equal chains. A lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) follows the
-last flip-flop of a tree where the chain passes to another tree, and also stands ahead of the one flip-flop that takes
-the falling edge (``spi_miso`` of the SPI slave), so that this flip-flop holds its own bit through the shift. Every chain
-ends on a flip-flop of the ``clk`` tree, and a synchroniser's first stage is always followed in its chain by its second
-stage. The lengths are those of run 11, and the pattern count is not known yet.
+placement. Within each clock tree the flip-flops are taken in bands of rows, in alternate directions. Every chain starts
+and ends on flip-flops of the ``clk`` tree, and the SPI and TDM trees sit in the middle of chains 0 and 1. A lockup latch
+(``sg13g2_dllrq_1``, open while the launching clock is low) follows the last flip-flop of a tree where the chain passes
+to another tree, and also stands ahead of the one flip-flop that takes the falling edge (``spi_miso`` of the SPI slave),
+so that this flip-flop holds its own bit through the shift. A synchroniser's first stage is always followed in its chain
+by its second stage. The lengths are those of run 12, and the pattern count is not known yet.
 
 Scan operation
 --------------
