@@ -180,3 +180,8 @@ scheme = "static"
 from = ["u_spi_regs.g_slot_map[*].u_slot_map.value", "u_spi_regs.u_law_lo.value", "u_spi_regs.u_law_hi.value"]
 to = ["u_tdm_port.*"]
 reason = "SLOT_MAP and the laws may be changed only while CONTROL bit 0 holds the TDM port in reset (Musselshell-EC clocking, Clock-domain crossings). Every TDM register that they reach is then held in reset or has its write enable held low by the cleared receive state."
+
+# output pads
+[[timing.macro_pin]]
+name = ["pad_w_tdm_sout/pad", "pad_w_tdm_rout/pad", "pad_n_spi_miso/pad", "pad_n_irq/pad", "pad_n_bist_fail/pad", "pad_e_scan_out0/pad", "pad_e_scan_out1/pad", "pad_e_scan_out2/pad", "pad_e_scan_out3/pad"]
+reason = "the interface's 10 pF board load lies above the 16 mA pads' Liberty capacitance limit, though within the range of their delay tables"
