@@ -1,9 +1,12 @@
 read_db $::env(MACRO_SLACK_ODB)
 source flow/corners.tcl
-read_sdc constraints/musselshell_$::env(MODE).sdc
+# a routed database comes with its extracted parasitics and its built clock trees
 if {[info exists ::env(MACRO_SLACK_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc constraints/musselshell_$::env(MODE).sdc
     read_spef $::env(MACRO_SLACK_SPEF)
 } else {
+    read_sdc constraints/musselshell_$::env(MODE).sdc
     estimate_parasitics -placement
 }
 
