@@ -167,7 +167,7 @@ clean-flow:
 # unit and project tests
 UNIT_TESTS = tests/unit/run_canceller.sh tests/unit/run_suppressor.sh tests/unit/run_tdmspi.sh tests/unit/run_seqtop.sh
 
-.PHONY: test unit bist-fault long xprop ci ci-signoff
+.PHONY: test unit bist-fault long xprop scan-selftest ci ci-signoff
 
 unit:
 	for script in $(UNIT_TESTS); do bash $$script || exit 1; done
@@ -181,7 +181,10 @@ long:
 xprop:
 	bash tests/xprop/run.sh
 
-test: unit bist-fault long xprop
+scan-selftest:
+	bash tests/scan_shift/selftest.sh
+
+test: unit bist-fault long xprop scan-selftest
 
 # continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
 ci-signoff:

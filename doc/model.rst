@@ -35,16 +35,16 @@ vectorised over the 512 taps, and the filterbank over bands and taps.
 Running
 -------
 
-====================================================== =============================================================
-command                                                result
-====================================================== =============================================================
-``python3 model/fb_tables.py --write``                 prints the round-trip figures and writes ``rtl/ec_fb_coef.v``
-``python3 model/fb_tables.py --check``                 fails when ``rtl/ec_fb_coef.v`` differs from the table
-``python3 model/g711.py``                              checks both laws (ten reference values, 512 round trips)
-``python3 model/make_cases.py [NAME ...]``             writes the cases (all of them by default, in 2 s)
-``python3 model/ecmodel.py tests/cases/*/``            recomputes every case and fails on any differing code
-``python3 model/convergence.py``                       10 s convergence run on one channel (about 12 s)
-====================================================== =============================================================
+=============================================================== =============================================================
+command                                                         result
+=============================================================== =============================================================
+``python3 model/fb_tables.py --write``                          prints the round-trip figures and writes ``rtl/ec_fb_coef.v``
+``python3 model/fb_tables.py --check``                          fails when ``rtl/ec_fb_coef.v`` differs from the table
+``python3 model/g711.py``                                       checks both laws (ten reference values, 512 round trips)
+``python3 model/make_cases.py [NAME ...]``                      writes the cases (all of them by default, in 2 s)
+``python3 model/ecmodel.py $(dirname tests/cases/*/rin.hex)``   recomputes every case and fails on any differing code
+``python3 model/convergence.py``                                10 s convergence run on one channel (about 12 s)
+=============================================================== =============================================================
 
 Every run is deterministic, because the stimulus uses fixed seeds.
 
@@ -106,7 +106,7 @@ A code is marked undefined (``xx`` in a case) when the chip's output does not fo
 Convergence
 -----------
 
-``python3 model/convergence.py`` runs one mu-law channel for 10 s with speech-like Rin at -15 dBm0 and an echo path at a
+``python3 model/convergence.py`` runs one mu-law channe         l for 10 s with speech-like Rin at -15 dBm0 and an echo path at a
 delay of 320 samples (40 ms) with an ERL of 6 dB, under the reset values of every register. ERLE is the ratio of Sin
 power to the canceller's residual power, and Sin/Sout includes the suppressor and the level controller. Each figure
 covers the 0.5 s that ends at the given time.
