@@ -77,7 +77,7 @@ $(FLOW_WORK)/3_4_place.odb: $(FLOW_WORK)/3_3_repair.odb $(STAMPS)/3_4_place.sha
 # clock trees, then repair with the trees' latencies
 cts: $(FLOW_WORK)/4_2_cts.odb
 
-$(eval $(call content_stamp,4_1_cts,flow/cts.tcl))
+$(eval $(call content_stamp,4_1_cts,flow/cts.tcl flow/clock_balance.tcl))
 $(FLOW_WORK)/4_1_cts.odb: $(FLOW_WORK)/3_4_place.odb $(STAMPS)/4_1_cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGE_LOG)/4_1_cts.log
 

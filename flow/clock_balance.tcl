@@ -1,0 +1,197 @@
+# clock latency balance
+# The tree builder takes clock gates and macro clock pins as macro sinks and builds their tree apart from that of
+# the registers that hang straight off a clock root, without matching the two. Registers behind gates then come
+# up to 3.5 ns after the ungated ones, and the macros 2 ns before the registers that capture their outputs. Each
+# gate, each leaf net of ungated registers and each leaf net of macro clock pins is a group. Delay cells go ahead
+# of every group that lies well before the latest group of its clock.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# a cell between a net and some of its loads, placed at the loads' centre
+set balance_cells 0
+proc insert_ahead {iterms master_name} {
+    global block balance_cells
+    set master [[ord::get_db] findMaster $master_name]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found px py
+        incr x $px
+        incr y $py
+    }
+    set net [[lindex $iterms 0] getNet]
+    set name "clock_balance_$balance_cells"
+    incr balance_cells
+    set cell [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    $cell setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# registers and macro pins reached from a net through tree buffers, without passing a gate
+proc sinks_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lappend found $iterm
+        } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+            lappend found {*}[sinks_below [[$inst findITerm X] getNet]]
+        } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+            if {![string match sg13g2_slgcp_* [$master getName]]} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+# whether a net lies behind a clock gate, traced back through tree buffers
+proc gated {net} {
+    while 1 {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {}} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc sta_pin {iterm} {
+    sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        return ""
+    }
+    return [expr {$sum / $count}]
+}
+
+# groups: each gate with the registers behind it, and each leaf net of ungated registers or macro pins
+proc balance_groups {} {
+    global block
+    set groups {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match sg13g2_slgcp_* [$master getName]]} {
+            set registers [sinks_below [[$inst findITerm GCLK] getNet]]
+            if {[llength $registers] > 0} {
+                lappend groups [list [list [$inst findITerm CLK]] $registers]
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set direct {}
+        set gated 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[[$inst getMaster] isBlock] && [string match *CLK $pin]} {
+                lappend direct $iterm
+            } elseif {$pin eq "CLK" && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+                lappend direct $iterm
+            }
+        }
+        # the falling-edge flip-flop behind its inverter is left alone
+        set inverted 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+                set inverted 1
+            }
+        }
+        if {[llength $direct] > 0 && !$inverted && ![gated $net]} {
+            lappend groups [list $direct $direct]
+        }
+    }
+    return $groups
+}
+
+# the latest group of each clock, before any cell is added, is the target of both passes
+set groups [balance_groups]
+set step 0.0
+set latest {}
+foreach group $groups {
+    lassign $group heads registers
+    set latency [mean_arrival $registers]
+    if {$latency eq ""} continue
+    set clock [get_name [lindex [get_property [sta_pin [lindex $registers 0]] clocks] 0]]
+    if {![dict exists $latest $clock] || $latency > [dict get $latest $clock]} {
+        dict set latest $clock $latency
+    }
+}
+dict for {clock latency} $latest {
+    puts [format "clock_balance: latest group of %s at %.2f ns" $clock $latency]
+}
+foreach pass {1 2} {
+    set latencies {}
+    foreach group $groups {
+        lassign $group heads registers
+        lappend latencies [mean_arrival $registers]
+    }
+
+    # the delay of one cell, measured once on the first group that needs it
+    set inserted 0
+    set index -1
+    foreach group $groups latency $latencies {
+        incr index
+        lassign $group heads registers
+        if {$latency eq ""} continue
+        set clock [get_name [lindex [get_property [sta_pin [lindex $registers 0]] clocks] 0]]
+        set missing [expr {[dict get $latest $clock] - $latency}]
+        if {$missing < 0.3} continue
+        if {$step == 0.0} {
+            insert_ahead $heads sg13g2_dlygate4sd3_1
+            estimate_parasitics -placement
+            set step [expr {max([mean_arrival $registers] - $latency, 0.1)}]
+            set missing [expr {$missing - $step}]
+            incr inserted
+            puts [format "clock_balance: one delay cell adds %.2f ns" $step]
+        }
+        set count [expr {min(16, round($missing / $step))}]
+        for {set cell 0} {$cell < $count} {incr cell} {
+            insert_ahead $heads sg13g2_dlygate4sd3_1
+        }
+        incr inserted $count
+
+        # a leaf is driven again by a buffer, which later cells then go ahead of
+        if {[llength $heads] > 1} {
+            set buffer [insert_ahead $heads sg13g2_buf_8]
+            lset groups $index 0 [list [$buffer findITerm A]]
+        }
+    }
+    estimate_parasitics -placement
+    puts "clock_balance: pass $pass, $inserted delay cells"
+}
