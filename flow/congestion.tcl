@@ -2,11 +2,11 @@ read_db $::env(FLOW_WORK)/3_4_place.odb
 source flow/corners.tcl
 read_sdc $::env(SDC_FILE)
 
-# Upright Metal2 is reduced most, since the macro pins and the bridge crowd it.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# the settings of the routing stage
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -congestion_report_file $::env(FLOW_WORK)/congestion.rpt -allow_congestion -verbose
 

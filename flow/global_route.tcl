@@ -40,11 +40,13 @@ detailed_placement
 global_connect
 
 # routing resources
-# Metal2 is reduced most, since the macro pins and the bridge crowd it.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Nets between the north and south channels cross the macro band only at the bridge, up to 800 um aside. With
+# Metal2 and Metal3 reduced by 0.65 and 0.5 the bridge filled, and 11,956 overflows stayed over the macros. At
+# 0.3 the router found the detours and ended with none.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 pin_access
