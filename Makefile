@@ -103,7 +103,7 @@ $(eval $(call content_stamp,6_final,flow/final.tcl))
 $(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_2_route.odb $(STAMPS)/6_final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_LOG)/6_final.log
 
-$(eval $(call content_stamp,6_gds,flow/gds.sh))
+$(eval $(call content_stamp,6_gds,flow/gds.sh flow/fill.py))
 $(FLOW_WORK)/6_final.gds: $(FLOW_WORK)/6_final.odb $(STAMPS)/6_gds.sha
 	DESIGN_NAME=$(DESIGN_NAME) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" ADDITIONAL_GDS="$(ADDITIONAL_GDS)" \
 		bash flow/gds.sh 2>&1 | tee $(STAGE_LOG)/6_gds.log
@@ -204,3 +204,22 @@ export MACRO_SLACK_ODB
 macro-slack: $(MACRO_SLACK_ODB)
 	MODE=$(MODE) $(OPENROAD) flow/macro_slack.tcl 2>&1 | tee $(STAGE_LOG)/macro_slack_$(MODE).log
 	grep -q "^macro_slack: PASS" $(STAGE_LOG)/macro_slack_$(MODE).log
+
+# sign-off: every result rebuilt from the committed files, the sign-off run recorded, and the project's own checks
+# on the final database
+.PHONY: signoff own-checks
+
+own-checks: $(FLOW_WORK)/6_final.gds
+	python3 scripts/check_scan_chains.py $(FLOW_WORK)/6_final.v
+	bash tests/scan_shift/run.sh $(FLOW_WORK)/6_final.v
+	MACRO_SLACK_ODB=$(FLOW_WORK)/6_final.odb MACRO_SLACK_SPEF=$(FLOW_WORK)/6_final.spef MODE=func \
+		$(OPENROAD) flow/macro_slack.tcl 2>&1 | tee $(STAGE_LOG)/macro_slack_final.log
+	grep -q "^macro_slack: PASS" $(STAGE_LOG)/macro_slack_final.log
+	UTILIZATION_ODB=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_utilization.tcl 2>&1 | tee $(STAGE_LOG)/utilization.log
+	bash scripts/idle_power.sh
+	python3 scripts/current_density.py build/signoff/musselshell
+
+signoff: views
+	signoff run signoff/musselshell.toml --record
+	$(MAKE) own-checks
+

@@ -5,8 +5,8 @@ read_sdc $::env(SDC_FILE)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(FLOW_WORK)/5_2_route_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(FLOW_WORK)/5_2_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
 
 # antennas
 # Each repair needs another detailed route, so at most three rounds are made.
@@ -14,8 +14,8 @@ for {set round 0} {$round < 3} {incr round} {
     if {![repair_antennas -ratio_margin 10]} {
         break
     }
-    detailed_route -output_drc $::env(FLOW_WORK)/5_2_route_drc.rpt -bottom_routing_layer Metal1 \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::env(FLOW_WORK)/5_2_route_drc.rpt \
+        -droute_end_iter 64 -verbose 1
 }
 check_antennas
 

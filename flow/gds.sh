@@ -1,5 +1,5 @@
 #!/bin/bash
-# streams the final DEF with the kit's cell, pad and SRAM layouts, then adds the seal ring
+# streams the final DEF with the kit's cell, pad and SRAM layouts, then adds the seal ring and fill
 set -euo pipefail
 
 work=$FLOW_WORK
@@ -40,5 +40,8 @@ PY
 read width height <<< "$die"
 PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
 klayout -n sg13g2 -zz -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
-    -rd width=$width -rd height=$height -rd input=$work/6_merged.gds -rd output=$work/6_final.gds
+    -rd width=$width -rd height=$height -rd input=$work/6_merged.gds -rd output=$work/6_sealed.gds
+
+# metal and active fill, in the top cell
+klayout -b -r flow/fill.py -rd input=$work/6_sealed.gds -rd output=$work/6_final.gds -rd top=$DESIGN_NAME -rd threads=4
 test -s $work/6_final.gds
