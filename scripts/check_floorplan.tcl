@@ -227,65 +227,22 @@ if {$high_wires > 0} {
     fail "$high_wires signal nets are wired above Metal5"
 }
 
-# scan chains
-# Chains are followed from each scan_in pad through single-input cells and scan data pins to a scan_out pad.
-set scan_flops {}
+# scan flip-flops
+# Every flip-flop is a scan flip-flop from the floorplan on. The chains, stitched after global placement, are traced
+# on the gate netlist by scripts/check_scan_chains.py.
+set scan_flops 0
+set plain_flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-        lappend scan_flops $inst
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] ne "NULL"} {
+        incr scan_flops
+    } elseif {[string match sg13g2_df* [$master getName]] || [string match sg13g2_sdf* [$master getName]]} {
+        lappend plain_flops [$inst getName]
     }
 }
-if {!$::env(SCAN_INSERTED)} {
-    puts "scan: not inserted, [llength $scan_flops] scan flip-flops"
-    if {[llength $scan_flops] > 0} {
-        fail "scan flip-flops exist but the flow says scan is not inserted"
-    }
-} else {
-    set lengths {}
-    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set length 0
-        set visited {}
-        set ended 0
-        while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
-            dict set visited [$net getName] 1
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set pin [[$iterm getMTerm] getName]
-                set master [$inst getMaster]
-                if {$pin eq "SCD"} {
-                    incr length
-                    set next [[$inst findITerm Q] getNet]
-                } elseif {$pin eq "c2p" && [string match sg13g2_IOPadOut* [$master getName]]} {
-                    set ended 1
-                } elseif {[$master findMTerm SCD] eq "NULL" && [llength [$inst getITerms]] <= 6} {
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal]} {
-                            set next [$out getNet]
-                        }
-                    }
-                }
-            }
-            if {$ended} break
-            set net $next
-        }
-        puts "scan chain $chain: $length flip-flops"
-        if {!$ended} {
-            fail "scan chain $chain does not reach a scan_out pad"
-        }
-        lappend lengths $length
-    }
-    set longest [tcl::mathfunc::max {*}$lengths]
-    set shortest [tcl::mathfunc::min {*}$lengths]
-    if {$longest == 0 || ($longest - $shortest) > 0.05 * $longest} {
-        fail "chain lengths $lengths differ by more than 5%"
-    }
-    set total [tcl::mathop::+ {*}$lengths]
-    if {$total != [llength $scan_flops]} {
-        fail "chains hold $total of [llength $scan_flops] scan flip-flops"
-    }
+puts "scan: $scan_flops scan flip-flops, [llength $plain_flops] others"
+if {$scan_flops == 0 || [llength $plain_flops] > 0} {
+    fail "not every flip-flop is a scan flip-flop ([lrange $plain_flops 0 4])"
 }
 
 if {$failures == 0} {
