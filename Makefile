@@ -92,8 +92,15 @@ $(eval $(call content_stamp,5_1_grt,flow/global_route.tcl))
 $(FLOW_WORK)/5_1_grt.odb: $(FLOW_WORK)/4_2_cts.odb $(STAMPS)/5_1_grt.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(STAGE_LOG)/5_1_grt.log
 
-$(eval $(call content_stamp,5_2_route,flow/detail_route.tcl))
-$(FLOW_WORK)/5_2_route.odb: $(FLOW_WORK)/5_1_grt.odb $(STAMPS)/5_2_route.sha
+# a bounded routing pass is a setting of its own, so that changing it redoes the stage
+export DETAILED_ROUTE_END_ITERATION ?= 64
+$(STAMPS)/5_2_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_stamp,5_2_route,flow/detail_route.tcl $(STAMPS)/5_2_settings.txt))
+$(FLOW_WORK)/5_2_route.odb: $(FLOW_WORK)/5_1_grt.odb $(STAMPS)/5_2_settings.txt $(STAMPS)/5_2_route.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log
 
 # fill cells, final views and the GDS with its seal ring

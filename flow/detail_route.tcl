@@ -3,19 +3,24 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# A bounded pass stops after DETAILED_ROUTE_END_ITERATION iterations and makes no antenna rounds, so that a
+# database and GDS exist for sign-off while routing closure is still open.
+set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+set antenna_rounds [expr {$end_iteration < 64 ? 0 : 3}]
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(FLOW_WORK)/5_2_route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter $end_iteration -verbose 1
 
 # antennas
 # Each repair needs another detailed route, so at most three rounds are made.
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < $antenna_rounds} {incr round} {
     if {![repair_antennas -ratio_margin 10]} {
         break
     }
     detailed_route -output_drc $::env(FLOW_WORK)/5_2_route_drc.rpt \
-        -droute_end_iter 64 -verbose 1
+        -droute_end_iter $end_iteration -verbose 1
 }
 check_antennas
 
