@@ -113,8 +113,8 @@ S1 to S6 from a second one. A test or run that does not exist yet is marked as p
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) makes the three domains synchronous but lies in no timing mode.
      - serious
      - A capture mode in the constraints and in sign-off.
-     - ``constraints/musselshell_capture.sdc`` and the ``capture`` mode of sign-off; placed with ideal clocks it shows
-       setup +5.43 ns and hold +0.01 ns, and the check after the clock tree is open
+     - ``constraints/musselshell_capture.sdc`` and the ``capture`` mode of sign-off. On run 12's routed database setup
+       passes in capture at every corner, and hold misses by 0.28 ns into the SRAM data inputs, as in the other modes
    * - S5
      - After a TDM port reset the first frame start handed over codes that were never received.
      - minor

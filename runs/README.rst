@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one pass of the flow on the full RTL of its day, at the slow corner in func mode with ideal clocks.
-WNS and TNS are in ns. Hold is the worst hold slack at the fast corner with ideal clocks. Area is the standard-cell
-area at the floorplan, tie cells included. No run has reached routing, so overflow is from global routing where it
-was run, and no DRC count exists yet.
+Each row is one pass of the flow on the full RTL of its day, at the slow corner in func mode. Up to run 11 the clocks
+are ideal and the parasitics estimated from placement. Run 12's figures come from the sign-off run on its routed
+database, with propagated clocks and extracted parasitics. WNS and TNS are in ns. Hold is the worst hold slack at the
+fast corner. Area is the standard-cell area at the floorplan, tie cells included. Overflow is from global routing where
+it was run, and DRC is the detailed router's count.
 
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 run   stage reached          WNS      TNS      hold    overflow   DRC   area (um2)   record
@@ -18,6 +19,9 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 07    global route           -0.21    -2.15    0.01    6,092            895,356      r07_two_lanes.rst
 08    global route           -0.17    -1.24    0.03    11               895,356      r08_wide_bridge.rst
 09    detailed placement     -0.11    -0.63    0.03    not run          895,924      this table
+10    clock tree (stopped)                                               1,017,183    r10_first_full_stages.rst
+11    global route (stopped) -0.14    -0.29    0.03                      1,014,614    r10_first_full_stages.rst
+12    GDS, sign-off          -2.73    -98.27   -0.28   0          10    1,014,614    r12_first_gds.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
