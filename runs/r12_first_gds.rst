@@ -74,6 +74,9 @@ macro paths, slow                     0.198 ns out of the macros, 0.607 ns into 
 idle standard-cell power              3.59 mW against 17.38 mW at full load, 20.6% (limit 15%)
 detailed routing                      10 violations, 35 antenna nets
 scan chains, final netlist            2,084, 2,083, 2,084, 2,083 flip-flops, 4 lockup latches, shift passes
+static IR drop (sign-off)             0.23% on VDD
+current density                       6 segments over the LEF limit at the west VDD pad entry
+LVS (sign-off)                        one short, the router's Metal2 short
 ===================================== ===========================================================================
 
 The setup misses lie on lane and square-sum paths whose gates drive long wires, and no repair ran after global routing.
