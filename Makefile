@@ -165,6 +165,9 @@ ci-flow: $(FLOW_WORK)/3_1_global.odb
 	done
 	$(MAKE) check-floorplan
 	python3 scripts/check_core_outputs.py
+	for bad in tests/cases/core_outputs/*.sdc; do \
+		if python3 scripts/check_core_outputs.py $$bad; then echo "check_core_outputs passed a bad input: $$bad"; exit 1; fi; \
+	done
 	python3 scripts/idle_flops.py $(FLOW_WORK)/1_synth.v
 	signoff run signoff/musselshell.toml --early $(FLOW_WORK)/3_1_global.odb
 

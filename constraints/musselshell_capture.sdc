@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # clocks
 # The capture pulse between shifts: clk at the shift period clocks every flip-flop through the test clock muxes,
 # so the core, TDM and SPI domains are timed as one synchronous design.
@@ -38,8 +36,10 @@ set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay 40.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Port delays count from the edge at the clock pad, as the limits of pad ports do, so the tree's latency lies in
+# every port path (run 12 stated them against the mean register clock arrival and failed sdc on every port).
 # scan interface
-set outside [at_mean_arrival clk]
+set outside [list -clock clk]
 set_input_delay {*}$outside -max 18.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 2.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 28.0 [get_ports scan_out*]

@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # clocks
 create_clock -name clk -period 9.615 [get_ports clk]
 create_clock -name tdm_clk -period 122.07 [get_ports tdm_clk]
@@ -44,15 +42,17 @@ set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay 9.615 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Port delays count from the edge at the clock pad, as the limits of pad ports do, so the tree's latency lies in
+# every port path (run 12 stated them against the mean register clock arrival and failed sdc on every port).
 # tdm interface
-set outside [at_mean_arrival tdm_clk]
+set outside [list -clock tdm_clk]
 set_input_delay {*}$outside -max 54.93 [get_ports {tdm_fs tdm_rin tdm_sin}]
 set_input_delay {*}$outside -min 2.0 [get_ports {tdm_fs tdm_rin tdm_sin}]
 set_output_delay {*}$outside -max 110.07 [get_ports {tdm_sout tdm_rout}]
 set_output_delay {*}$outside -min 0.0 [get_ports {tdm_sout tdm_rout}]
 
 # spi interface
-set outside [at_mean_arrival spi_sclk]
+set outside [list -clock spi_sclk]
 set_input_delay {*}$outside -max 22.5 [get_ports {spi_cs_n spi_mosi}]
 set_input_delay {*}$outside -min 2.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay {*}$outside -max 13.0 [get_ports spi_miso]
@@ -60,7 +60,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports spi_miso]
 
 # core ports
 # irq and bist_fail must be valid 12 ns after clk, which is 2.385 ns before the next edge
-set outside [at_mean_arrival clk]
+set outside [list -clock clk]
 set_output_delay {*}$outside -max -2.385 [get_ports {irq bist_fail}]
 set_output_delay {*}$outside -min 0.0 [get_ports {irq bist_fail}]
 

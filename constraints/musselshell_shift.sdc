@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # clocks
 # In shift the core clock pad clocks every flip-flop: the test clock muxes route clk to the TDM and SPI domains.
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -37,8 +35,10 @@ set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay 40.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Port delays count from the edge at the clock pad, as the limits of pad ports do, so the tree's latency lies in
+# every port path (run 12 stated them against the mean register clock arrival and failed sdc on every port).
 # scan interface
-set outside [at_mean_arrival clk]
+set outside [list -clock clk]
 set_input_delay {*}$outside -max 18.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 2.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 28.0 [get_ports scan_out*]

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 
 # a cell between a net and some of its loads, placed at the loads' centre
 set balance_cells 0
-proc insert_ahead {iterms master_name} {
+proc insert_ahead {iterms master_name {prefix clock_balance}} {
     global block balance_cells
     set master [[ord::get_db] findMaster $master_name]
     set x 0
@@ -21,7 +21,7 @@ proc insert_ahead {iterms master_name} {
         incr y $py
     }
     set net [[lindex $iterms 0] getNet]
-    set name "clock_balance_$balance_cells"
+    set name "${prefix}_$balance_cells"
     incr balance_cells
     set cell [odb::dbInst_create $block $master $name]
     set out [odb::dbNet_create $block "${name}_net"]
@@ -35,6 +35,102 @@ proc insert_ahead {iterms master_name} {
     $cell setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
     $cell setPlacementStatus PLACED
     return $cell
+}
+
+# clock leaves after legalisation
+# The tree builder places its buffers before legalisation, and a buffer that falls on the macro band is moved up
+# to 380 um, to one side of it. In run 12 that left leaf nets of up to 1,230 um and 46 register clock pins over
+# 150 ps of slew at typical, up to 970 ps. Every register, latch, gate or macro clock pin more than 200 um from
+# its driver gets a buffer beside it, shared by at most 8 such pins within 100 um of each other. A clock net
+# with more than 8 loads is split, since the kit's fanout limit of 8 binds the trees too (run 12: a root buffer
+# of one gated tree drove 16 buffers).
+proc clock_pin_load {iterm} {
+    if {![$iterm isInputSignal]} {
+        return 0
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return 1
+    }
+    set name [$master getName]
+    return [expr {![string match sg13g2_buf_* $name] && ![string match sg13g2_dlygate* $name] \
+        && ![string match sg13g2_antenna* $name]}]
+}
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+proc manhattan {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc clock_nets {} {
+    global block
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+proc repair_clock_leaves {} {
+    global block
+    set micron [$block getDbUnitsPerMicron]
+    set far_limit [expr {200 * $micron}]
+    set near_limit [expr {100 * $micron}]
+    set leaf 0
+    set split 0
+    foreach net [clock_nets] {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [iterm_xy $iterm]
+            }
+        }
+        if {$driver eq {}} continue
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[clock_pin_load $iterm] && [manhattan [iterm_xy $iterm] $driver] > $far_limit} {
+                lappend far $iterm
+            }
+        }
+        while {[llength $far] > 0} {
+            set seed [iterm_xy [lindex $far 0]]
+            set group {}
+            set rest {}
+            foreach iterm $far {
+                if {[llength $group] < 8 && [manhattan [iterm_xy $iterm] $seed] <= $near_limit} {
+                    lappend group $iterm
+                } else {
+                    lappend rest $iterm
+                }
+            }
+            insert_ahead $group sg13g2_buf_8 clock_leaf
+            incr leaf
+            set far $rest
+        }
+    }
+    foreach net [clock_nets] {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads [list [lindex [iterm_xy $iterm] 0] $iterm]
+            }
+        }
+        if {[llength $loads] <= 8} continue
+        set parts [expr {([llength $loads] + 7) / 8}]
+        set size [expr {([llength $loads] + $parts - 1) / $parts}]
+        set sorted {}
+        foreach load [lsort -integer -index 0 $loads] {
+            lappend sorted [lindex $load 1]
+        }
+        for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+            insert_ahead [lrange $sorted $first [expr {$first + $size - 1}]] sg13g2_buf_16 clock_split
+            incr split
+        }
+    }
+    puts "clock_balance: $leaf leaf buffers beside far clock pins, $split buffers splitting clock nets over 8 loads"
+    return [expr {$leaf + $split}]
 }
 
 # registers and macro pins reached from a net through tree buffers, without passing a gate
@@ -138,6 +234,13 @@ proc balance_groups {} {
     }
     return $groups
 }
+
+# long trunk wires and far leaves, after the first legalisation
+repair_clock_nets -max_wire_length 800
+repair_clock_leaves
+detailed_placement
+estimate_parasitics -placement
+puts "clock_balance: leaves repaired at [clock format [clock seconds] -format %T]"
 
 # the latest group of each clock, before any cell is added, is the target of both passes
 set groups [balance_groups]

@@ -1,6 +1,7 @@
 read_db $::env(FLOW_WORK)/3_4_place.odb
 source flow/corners.tcl
 read_sdc $::env(SDC_FILE)
+puts "cts: start at [clock format [clock seconds] -format %T]"
 
 # clock trees
 # The kit's fanout limit of 8 binds the trees too, so leaves take at most 8 sinks and the trunk is buffered
@@ -9,9 +10,16 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets -dont_use_dummy_load
+puts "cts: tree built at [clock format [clock seconds] -format %T]"
 detailed_placement
 source flow/clock_balance.tcl
 detailed_placement
+
+# leaves that the last legalisation moved away from their driver
+if {[repair_clock_leaves] > 0} {
+    detailed_placement
+}
 global_connect
+puts "cts: done at [clock format [clock seconds] -format %T]"
 
 write_db $::env(FLOW_WORK)/4_1_cts.odb

@@ -8,7 +8,7 @@ BUDGET_NS = -2.385
 
 def check(path):
     text = open(path).read()
-    variables = dict(re.findall(r"^set (\w+) \[at_mean_arrival (\w+)\]", text, re.M))
+    variables = dict(re.findall(r"^set (\w+) \[list -clock (\w+)\]", text, re.M))
     found = False
     for line in text.splitlines():
         if not line.startswith("set_output_delay") or "-max" not in line:
