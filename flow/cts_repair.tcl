@@ -5,6 +5,8 @@ source flow/rebuffer_chains.tcl
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# the SDC leaves the clocks ideal, so the built trees are propagated here
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

@@ -2,6 +2,8 @@ read_db $::env(FLOW_WORK)/5_1_grt.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# the SDC leaves the clocks ideal, so the built trees are propagated here
+set_propagated_clock [all_clocks]
 
 # A bounded pass stops after DETAILED_ROUTE_END_ITERATION iterations and makes no antenna rounds, so that a
 # database and GDS exist for sign-off while routing closure is still open.

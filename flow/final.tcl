@@ -2,6 +2,8 @@ read_db $::env(FLOW_WORK)/5_2_route.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# the SDC leaves the clocks ideal, so the built trees are propagated here
+set_propagated_clock [all_clocks]
 
 # fill cells
 # Decap cells are left out, since they break the kit's Metal1 spacing next to routed wires.

@@ -2,6 +2,8 @@ read_db $::env(FLOW_WORK)/4_2_cts.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# the SDC leaves the clocks ideal, so the built trees are propagated here
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # macro antenna diodes

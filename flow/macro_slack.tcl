@@ -4,6 +4,7 @@ source flow/corners.tcl
 if {[info exists ::env(MACRO_SLACK_SPEF)]} {
     set ::clock_tree_built 1
     read_sdc constraints/musselshell_$::env(MODE).sdc
+    set_propagated_clock [all_clocks]
     read_spef $::env(MACRO_SLACK_SPEF)
 } else {
     read_sdc constraints/musselshell_$::env(MODE).sdc

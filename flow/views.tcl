@@ -9,6 +9,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+# the SDC leaves the clocks ideal, so the built trees are propagated here
+set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
