@@ -175,7 +175,7 @@ clean-flow:
 	rm -rf $(FLOW_WORK)
 
 # unit and project tests
-UNIT_TESTS = tests/unit/run_canceller.sh tests/unit/run_suppressor.sh tests/unit/run_tdmspi.sh tests/unit/run_seqtop.sh
+UNIT_TESTS = tests/unit/run_canceller.sh tests/unit/run_align_base.sh tests/unit/run_suppressor.sh tests/unit/run_tdmspi.sh tests/unit/run_seqtop.sh
 
 .PHONY: test unit bist-fault long xprop scan-selftest ci ci-signoff
 

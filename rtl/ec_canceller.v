@@ -597,8 +597,12 @@ module ec_canceller #(
         .gclk        (align_clk)
     );
 
-    always @(posedge align_clk) begin
-        if (word_valid[2] & word_first[2]) begin
+    // the base is reset because the first aligner edge after reset reads it before any word has set it, and
+    // synthesis otherwise folds it into the lane 0 read port as a second register that can power up differently
+    always @(posedge align_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            align_base <= 4'd0;
+        end else if (word_valid[2] & word_first[2]) begin
             align_base <= frame_count[3:0];
         end else if (word_valid[3]) begin
             align_base <= align_base - LANES;
