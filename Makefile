@@ -177,7 +177,7 @@ clean-flow:
 # unit and project tests
 UNIT_TESTS = tests/unit/run_canceller.sh tests/unit/run_align_base.sh tests/unit/run_suppressor.sh tests/unit/run_tdmspi.sh tests/unit/run_seqtop.sh
 
-.PHONY: test unit bist-fault long xprop scan-selftest ci ci-signoff
+.PHONY: test unit bist-fault long xprop scan-selftest density-selftest ci ci-signoff
 
 unit:
 	for script in $(UNIT_TESTS); do bash $$script || exit 1; done
@@ -194,7 +194,13 @@ xprop:
 scan-selftest:
 	bash tests/scan_shift/selftest.sh
 
-test: unit bist-fault long xprop scan-selftest
+density-selftest:
+	for case in tests/cases/current_density/*within_limit; do python3 scripts/current_density.py $$case || exit 1; done
+	for case in tests/cases/current_density/*over_limit; do \
+		if python3 scripts/current_density.py $$case; then echo "current_density passed a bad input: $$case"; exit 1; fi; \
+	done
+
+test: unit bist-fault long xprop scan-selftest density-selftest
 
 # continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
 ci-signoff:

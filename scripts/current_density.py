@@ -2,6 +2,7 @@
 import argparse
 import bisect
 import csv
+import glob
 import os
 import re
 import sys
@@ -53,8 +54,59 @@ def read_lef(path):
     return layers, via_cuts, via_layers
 
 
+def read_cells(paths, masters):
+    """Size, origin and pin rectangles of the named masters, in microns, by pin and layer."""
+    cells = {}
+    for path in paths:
+        macro = None
+        pin = None
+        layer = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split("#")[0].replace(";", " ; ").split()
+            if not words:
+                continue
+            if macro is None:
+                if words[0] == "MACRO" and words[1] in masters:
+                    macro = {"name": words[1], "size": (0.0, 0.0), "origin": (0.0, 0.0), "pins": {}}
+                continue
+            if pin is None:
+                if words[0] == "SIZE":
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "ORIGIN":
+                    macro["origin"] = (float(words[1]), float(words[2]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    macro["pins"].setdefault(pin, [])
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro["name"]:
+                    cells[macro["name"]] = macro
+                    macro = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                numbers = [float(word) for word in words[1:] if word != ";"][-4:]
+                macro["pins"][pin].append((layer, numbers))
+    return cells
+
+
+def to_die(rect, origin, size, orient, at):
+    """A master's rectangle in the die, for DEF's orientations, whose placement point is the placed outline's corner."""
+    x0, y0, x1, y1 = rect[0] + origin[0], rect[1] + origin[1], rect[2] + origin[0], rect[3] + origin[1]
+    width, height = size
+    corners = []
+    for x, y in ((x0, y0), (x1, y1)):
+        corners.append({
+            "N": (x, y), "S": (width - x, height - y), "W": (height - y, x), "E": (y, width - x),
+            "FN": (width - x, y), "FS": (x, height - y), "FW": (y, x), "FE": (height - y, width - x),
+        }[orient])
+    (ax, ay), (bx, by) = corners
+    return (at[0] + min(ax, bx), at[1] + min(ay, by), at[0] + max(ax, bx), at[1] + max(ay, by))
+
+
 def read_def(path, nets):
-    """Supply wires (layer, width, two points) and vias (point, definition) of the named nets, in microns."""
+    """Supply wires (layer, width, two points) and vias (point, definition) of the named nets, placed components, and
+    the instance pins that each net joins, in microns."""
     text = Path(path).read_text()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     if not units:
@@ -87,8 +139,18 @@ def read_def(path, nets):
             else:
                 cuts[name.group(1)] = max(1, len(re.findall(r"\+\s*RECT\s+(?:Via|TopVia)", statement)))
 
+    components = []
+    section = re.search(r"^COMPONENTS\b.*?^END COMPONENTS", text, re.S | re.M)
+    for statement in section.group(0).split(";") if section else []:
+        placed = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)",
+                           statement, re.S)
+        if placed:
+            components.append((placed.group(1), placed.group(2), (int(placed.group(3)) / units,
+                               int(placed.group(4)) / units), placed.group(5)))
+
     wires = defaultdict(list)
     vias = defaultdict(list)
+    joined = {}
     section = re.search(r"^SPECIALNETS\b.*?^END SPECIALNETS", text, re.S | re.M)
     if not section:
         fail(f"{path} has no SPECIALNETS")
@@ -96,6 +158,8 @@ def read_def(path, nets):
         name = re.match(r"\s*-\s+(\S+)", statement)
         if not name or name.group(1) not in nets:
             continue
+        head = re.split(r"\+", statement, maxsplit=1)[0]
+        joined[name.group(1)] = [pair for pair in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if pair[0] != "PIN"]
         for part in re.split(r"\+\s*ROUTED|\bNEW\b", statement)[1:]:
             tokens = re.findall(r"\(|\)|[^\s()]+", part)
             if len(tokens) < 2:
@@ -123,7 +187,7 @@ def read_def(path, nets):
                 index += 1
             for start, end in zip(points, points[1:]):
                 wires[name.group(1)].append((layer, width, start, end))
-    return wires, vias, cuts, via_layers, extents
+    return wires, vias, cuts, via_layers, extents, components, joined
 
 
 class Shapes:
@@ -161,11 +225,56 @@ class Shapes:
         return best
 
 
+class Plates:
+    """Pin rectangles of placed cells on one layer, with abutting rectangles of equal width joined into one."""
+
+    def __init__(self):
+        self.rects = []
+
+    def add(self, rect):
+        self.rects.append(rect)
+
+    def finish(self):
+        joined = []
+        for across, along in ((0, 1), (1, 0)):
+            runs = defaultdict(list)
+            for rect in self.rects:
+                runs[(rect[across], rect[across + 2])].append((rect[along], rect[along + 2]))
+            for (low, high), spans in runs.items():
+                spans.sort()
+                begin, finish = spans[0]
+                for start, end in spans[1:] + [(float("inf"), float("inf"))]:
+                    if start <= finish + 1e-6:
+                        finish = max(finish, end)
+                        continue
+                    rect = [0.0] * 4
+                    rect[across], rect[across + 2], rect[along], rect[along + 2] = low, high, begin, finish
+                    joined.append(tuple(rect))
+                    begin, finish = start, end
+        self.index = defaultdict(list)
+        for rect in joined:
+            for i in range(int(rect[0] // 20), int(rect[2] // 20) + 1):
+                for j in range(int(rect[1] // 20), int(rect[3] // 20) + 1):
+                    self.index[(i, j)].append(rect)
+
+    def width(self, start, end):
+        """Narrower side of the widest rectangle that holds the whole segment, or None."""
+        best = None
+        for rect in self.index.get((int(start[0] // 20), int(start[1] // 20)), []):
+            if all(rect[0] - 1e-6 <= x <= rect[2] + 1e-6 and rect[1] - 1e-6 <= y <= rect[3] + 1e-6
+                   for x, y in (start, end)):
+                side = min(rect[2] - rect[0], rect[3] - rect[1])
+                best = side if best is None else max(best, side)
+        return best
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="a sign-off run folder, such as build/signoff/musselshell")
     parser.add_argument("--def", dest="def_file", help="default: RUN/layout/final.def")
     parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--cell-lef", action="append", help="LEF of pad, filler or macro masters, repeatable; "
+                        "default: the kit's I/O, bond pad and SRAM LEFs")
     arguments = parser.parse_args()
 
     run = Path(arguments.run)
@@ -173,7 +282,11 @@ def main():
     def_file = Path(arguments.def_file or run / "layout" / "final.def")
     if not tables:
         fail(f"no current files in {run / 'ir'}")
-    for path in (def_file, Path(arguments.lef)):
+    cell_lefs = arguments.cell_lef or [
+        os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"),
+        os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"),
+        *sorted(glob.glob(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef")))]
+    for path in (def_file, Path(arguments.lef), *map(Path, cell_lefs)):
         if not path.is_file():
             fail(f"missing {path}")
 
@@ -187,9 +300,32 @@ def main():
             between[(lower, upper)] = between[(upper, lower)] = cut
 
     nets = {path.name[: -len(".current.csv")] for path in tables}
-    wires, vias, def_cuts, def_via_layers, extents = read_def(def_file, nets)
+    wires, vias, def_cuts, def_via_layers, extents, components, joined = read_def(def_file, nets)
     cuts = {**lef_cuts, **def_cuts}
     via_layers = {**lef_via_layers, **def_via_layers}
+
+    # pin shapes of pads, fillers and macros
+    # The solver joins the ports of a cell pin inside the cell and writes no current for those links, so current that
+    # changes layer inside a pad or filler is not judged here.
+    cells = read_cells(cell_lefs, {master for _, master, _, _ in components})
+    metals = {layer["name"] for layer in layers if layer["type"] == "ROUTING"}
+    plates = defaultdict(lambda: defaultdict(Plates))
+    for net, pairs in joined.items():
+        every = {pin for instance, pin in pairs if instance == "*"}
+        named = defaultdict(set)
+        for instance, pin in pairs:
+            if instance != "*":
+                named[instance].add(pin)
+        for instance, master, at, orient in components:
+            cell = cells.get(master)
+            if cell is None:
+                continue
+            for pin in (every | named.get(instance, set())) & cell["pins"].keys():
+                for layer, rect in cell["pins"][pin]:
+                    if layer in metals:
+                        plates[net][layer].add(to_die(rect, cell["origin"], cell["size"], orient, at))
+        for layer_plates in plates[net].values():
+            layer_plates.finish()
 
     worst = {}
     over = 0
@@ -231,19 +367,23 @@ def main():
                 except (ValueError, IndexError):
                     fail(f"{path} line {rows + 1} is not a segment: {','.join(row)}")
 
-                # wire: current over the width of the wire that carries it
-                # Macro pins, and the solver's links from the grid to cell pins, lie on no wire of the DEF. They are
-                # judged at the layer's minimum width, which can only overstate their density.
+                # wire: current over the width of the wire or cell pin that carries it
+                # A segment on neither is judged at the layer's minimum width, which can only overstate its density.
                 if row[0] == row[3]:
                     layer = row[0]
                     if layer not in limits:
                         fail(f"{layer} has no DCCURRENTDENSITY in {arguments.lef}")
                     width = shapes[layer].width(start, end) if layer in shapes else None
+                    pin_width = plates[net][layer].width(start, end) if layer in plates[net] else None
+                    kind = ""
+                    if pin_width is not None and (width is None or pin_width > width):
+                        width, kind = pin_width, ", on a cell pin"
                     if width is None:
                         width = minimum[layer]
                         guessed[layer] += 1
                     density = amperes * 1e3 / width
-                    place = f"{net} {layer} ({start[0]:g}, {start[1]:g}) to ({end[0]:g}, {end[1]:g}), {width:g} um wide"
+                    place = (f"{net} {layer} ({start[0]:g}, {start[1]:g}) to ({end[0]:g}, {end[1]:g}), {width:g} um "
+                             f"wide{kind}")
 
                 # via: current over its cuts
                 else:
@@ -285,7 +425,7 @@ def main():
         unit = "mA/um" if layer in minimum and layer not in between.values() else "mA/cut"
         print(f"{layer:<10} {density:>10.4f} {limits[layer]:>8g} {unit:<9} {place}")
     for layer, count in sorted(guessed.items()):
-        print(f"note: {count} segments of {layer} lie on no wire or via of the DEF, judged at the minimum width or "
+        print(f"note: {count} segments of {layer} lie on no wire, via or cell pin, judged at the minimum width or "
               f"as one cut")
     if over:
         fail(f"{over} wires or vias over their layer's limit")
