@@ -112,14 +112,32 @@ With every channel disabled and frames running, standard-cell power must stay wi
 figure. The full-load figure is estimated at 20 to 25 mW, so the idle budget is 3.0 to 3.75 mW. At about 3 uW for each
 flip-flop clocked at 104 MHz, clock share included, the budget allows about 1,000 flip-flops clocked in every cycle.
 
-In idle a frame consists of the 32-cycle sweep, so the gated groups above open for well under 1% of the cycles. The
-ungated flip-flops (synchronisers, frame detector, sequencer frame state) number about 150 in the core domain, and the
-TDM serial side runs about 50 at 8.192 MHz, equal to 4 at 104 MHz. With the core clock trunk up to the gates this gives
-about 1 mW, roughly 5% of full load. These counts are estimates. The first two-lane synthesis has 112 of its 8,353
-flip-flops on ungated clocks (``scripts/idle_flops.py``): 29 on ``clk``, 59 on ``tdm_clk`` and 24 on ``spi_sclk``. The TDM
-buffers are gated by groups of eight channels, so each received code clocks 128 flip-flops (about 8,192 a frame, or
-about 630 flip-flops at 104 MHz, about 1.9 mW by the figure above). The idle-power script is to give the figure from the
-bench's idle run.
+In idle a frame consists of the 32-cycle sweep, so the gated groups above open for well under 1% of the cycles (0.26%
+for the sequencer's run gate, the most active one). 112 of the 8,353 flip-flops of the first two-lane synthesis run on
+ungated clocks (``scripts/idle_flops.py``): 29 on ``clk``, 59 on ``tdm_clk`` and 24 on ``spi_sclk``. The TDM buffers are
+gated by groups of eight channels, so each received code clocks 128 flip-flops, about 8,192 flip-flop clocks a frame or
+less than one flip-flop clocked at 104 MHz.
+
+The flip-flops are therefore a small part of the idle figure. On run 12's final netlist the idle-power script gave
+3.59 mW idle against 17.38 mW at full load (20.6%), and the split by cell group shows that the core clock network
+ahead of the gates takes almost all of it:
+
+===================================================== ======= ============ ============
+group                                                 cells   idle (uW)    full (uW)
+===================================================== ======= ============ ============
+``clk`` trunk, leaf and register-tree buffers           58      1,758        1,758
+latency delay cells on ``clk``, with their drivers      241     1,398        1,398
+clock gates on ``clk``                                  47      75           110
+``clk`` tree behind the gates                           2,241   11           7,940
+``tdm_clk`` tree                                        363     107          107
+flip-flops, every clock                                 8,338   172          4,980
+hold buffers                                            1,404   1            48
+other logic                                             63,000  65           1,040
+===================================================== ======= ============ ============
+
+Of the delay cells, 109 sit ahead of gate clock inputs (0.56 mW), 67 ahead of the SRAM clock pins (0.35 mW) and 40 ahead
+of the ungated flip-flops (0.21 mW). The flow therefore moves delay cells from ahead of a gate to behind it as far as the
+gate's enable timing allows, and halves the trunk buffers (``flow/clock_balance.tcl``).
 
 Clock-domain crossings
 ----------------------

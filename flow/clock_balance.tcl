@@ -242,6 +242,20 @@ detailed_placement
 estimate_parasitics -placement
 puts "clock_balance: leaves repaired at [clock format [clock seconds] -format %T]"
 
+# trunk buffers
+# The trunks above the gates switch at every edge: in run 12 their 58 sg13g2_buf_16 took 1.76 mW of the 3.59 mW idle
+# power. Every tree buffer that no gate lies ahead of is halved to sg13g2_buf_8, which adds about 0.3 ns of latency.
+set halved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK" || [gated $out]} continue
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr halved
+}
+estimate_parasitics -placement
+puts "clock_balance: $halved trunk buffers halved"
+
 # the latest group of each clock, before any cell is added, is the target of both passes
 set groups [balance_groups]
 set step 0.0
@@ -298,3 +312,66 @@ foreach pass {1 2} {
     estimate_parasitics -placement
     puts "clock_balance: pass $pass, $inserted delay cells"
 }
+
+# delay behind the gates
+# A delay cell ahead of a gate switches at every edge, one behind it only while the gate is open. In run 12 the
+# delay cells ahead of the gates took 0.56 mW of the 3.59 mW idle power. Once the groups are balanced, the cells
+# ahead of each gate move behind it as far as its enable's setup slack allows, with 0.3 ns to spare.
+proc single_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return {}
+}
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc remove_delay_cell {cell} {
+    set in [[$cell findITerm A] getNet]
+    set out [[$cell findITerm X] getNet]
+    foreach iterm [input_loads $out] {
+        $iterm disconnect
+        $iterm connect $in
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out
+}
+set moved 0
+if {$step > 0.0} {
+    foreach gate [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+        set chain {}
+        set net [[$gate findITerm CLK] getNet]
+        while 1 {
+            set driver [single_driver $net]
+            if {$driver eq {} || ![string match clock_balance_* [$driver getName]]} break
+            if {[$driver getMaster] ne [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]} break
+            if {[llength [input_loads $net]] != 1} break
+            lappend chain $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        if {[llength $chain] == 0} continue
+        set slack [get_property [sta_pin [$gate findITerm GATE]] slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        set count [expr {min([llength $chain], int(floor(($slack - 0.3) / $step)))}]
+        if {$count <= 0} continue
+        foreach cell [lrange $chain 0 [expr {$count - 1}]] {
+            remove_delay_cell $cell
+        }
+        set loads [input_loads [[$gate findITerm GCLK] getNet]]
+        for {set cell 0} {$cell < $count} {incr cell} {
+            insert_ahead $loads sg13g2_dlygate4sd3_1 clock_behind
+        }
+        incr moved $count
+    }
+    estimate_parasitics -placement
+}
+puts "clock_balance: $moved delay cells moved behind their gates"

@@ -55,32 +55,8 @@ pin_access
 global_route -congestion_report_file $::env(FLOW_WORK)/5_1_congestion.rpt -verbose
 puts "global_route: routed at [clock format [clock seconds] -format %T]"
 
-# repair at global-route parasitics
-# Run 12 repaired only at placement parasitics and signed off -2.73 ns of setup, 211 slew and 83 capacitance
-# misses on long nets, and -0.28 ns of hold into the SRAM data inputs where the flow had seen +0.03 ns. Slew,
-# capacitance, setup and then hold are repaired here on the routes' parasitics, with a hold margin of 0.1 ns,
-# and the cells that the legaliser moves are routed again.
-source flow/rebuffer_chains.tcl
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-remove_rebuffer_chains
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins pad_s_scan_en/p2c]
-repair_timing -hold -hold_margin 0.1
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_pins pad_s_scan_en/p2c]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_WORK)/5_1_congestion.rpt
-puts "global_route: repaired at [clock format [clock seconds] -format %T]"
+# Repair at global-route parasitics made no progress in 27 minutes of repair_design on run 13, so the repair on the
+# routes' parasitics is left to the ECO stage, which repairs at extracted parasitics in a few minutes.
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 30
