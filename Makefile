@@ -26,7 +26,7 @@ FORCE:
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 STAGE_LOG = $(FLOW_WORK)/logs
 
-.PHONY: synth floorplan place cts route final views ci-flow congestion image check-floorplan check-placed clean-flow timing-placed
+.PHONY: synth floorplan place cts route eco final views ci-flow congestion image check-floorplan check-placed clean-flow timing-placed
 
 # synthesis
 synth: $(FLOW_WORK)/1_synth.odb
@@ -103,11 +103,18 @@ $(eval $(call content_stamp,5_2_route,flow/detail_route.tcl $(STAMPS)/5_2_settin
 $(FLOW_WORK)/5_2_route.odb: $(FLOW_WORK)/5_1_grt.odb $(STAMPS)/5_2_settings.txt $(STAMPS)/5_2_route.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log
 
+# repair at extracted parasitics, routed incrementally
+eco: $(FLOW_WORK)/5_3_eco.odb
+
+$(eval $(call content_stamp,5_3_eco,flow/eco.tcl flow/rebuffer_chains.tcl $(STAMPS)/5_2_settings.txt))
+$(FLOW_WORK)/5_3_eco.odb: $(FLOW_WORK)/5_2_route.odb $(STAMPS)/5_2_settings.txt $(STAMPS)/5_3_eco.sha
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log
+
 # fill cells, final views and the GDS with its seal ring
 final: $(FLOW_WORK)/6_final.gds
 
 $(eval $(call content_stamp,6_final,flow/final.tcl))
-$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_2_route.odb $(STAMPS)/6_final.sha
+$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_3_eco.odb $(STAMPS)/6_final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_LOG)/6_final.log
 
 $(eval $(call content_stamp,6_gds,flow/gds.sh flow/fill.py))

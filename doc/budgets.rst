@@ -106,7 +106,10 @@ Port budgets
 ------------
 
 Inputs must be valid 45% of the period after the launching edge and held 2 ns. Outputs must be valid 12 ns after the
-launching edge into 10 pF. All delays are at the pins against the rising edge of the interface's clock.
+launching edge into 10 pF. All delays are at the pins against the rising edge of the interface's clock at its pad, so
+the clock tree's latency lies inside every port path. In particular the 2 ns input hold must cover the latency of the
+capturing register's clock, which is about 5 ns on the ``clk`` tree, so the inputs that ``clk`` captures (``scan_in*``)
+are padded with delay cells by hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +146,8 @@ launching edge into 10 pF. All delays are at the pins against the rising edge of
      - 40 - 12 = 28.0
 
 Minimum output delays are 0 ns. The negative output delay of ``irq`` and ``bist_fail`` means that their required time
-falls 12 ns after the launching edge, in the next core cycle. The limits file cannot hold a negative output delay, so
-only the project's constraints carry these two budgets.
+falls 12 ns after the launching edge, in the next core cycle. The scan outputs have the same budget outside shift. The
+limits file cannot hold a negative output delay, so only the project's constraints carry these budgets.
 
 Core and die size
 -----------------

@@ -1,4 +1,4 @@
-read_db $::env(FLOW_WORK)/5_2_route.odb
+read_db $::env(FLOW_WORK)/5_3_eco.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

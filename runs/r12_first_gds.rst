@@ -83,3 +83,26 @@ The setup misses lie on lane and square-sum paths whose gates drive long wires, 
 The hold misses into the SRAM data inputs come from the delay cells that now put the macro clocks as late as the gated
 registers. Both, the slew and capacitance limits of long nets, the 35 antenna nets and the 10 routing violations are the
 work of the next pass, by repair after global routing and by an ECO stage on the routed database.
+
+Whole sign-off run
+------------------
+
+The whole sign-off run on run 12's database and GDS, with the configuration and pending list of commit ``cd4fbff``,
+ended with a verdict after 2 h 39 min, of which ``drc`` took 9,518 s. Every failed item stands under a pending row, so
+the failed checks read open. ``runs/signoff.csv`` holds its recorded figures.
+
+.. code-block:: text
+
+   OPEN  slack        64 of 78 items passed, 461 s
+   OPEN  routing      3 of 8 items passed, 2178 s
+   OPEN  rtl          6 of 7 items passed, 2228 s
+   OPEN  lvs          24 of 25 items passed, 3523 s
+   OPEN  drc          3 of 5 items passed, 9518 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF OPEN musselshell (not signed off): 20 passed; open: rtl, routing, antenna, drc, lvs, slack, clocks,
+   electrical, sdc; not applicable: frozen, rebuilt, levels, faults, record
+
+The passed checks are lock, design, placement, bench, size, structure, grid, coverage, equiv, parasitics, crossings,
+macros, corners, exceptions, constrained, gatesim, mutants, power, ir and goals. The drc markers are the 6 M2.b and 1
+M3.b markers at the router's own violations. The 711 Pad.fR markers where the kit's bond pads meet their I/O cells lie
+inside the kit's cells and are not counted.
