@@ -92,7 +92,13 @@ stamp recorded
 
 # repair at extracted parasitics
 # Nets that the resizer changes are estimated from placement, every other net keeps its extracted parasitics.
+# test_mode and scan_en are freed as at placement, so that their trees are repaired too (on run 12 the scan_en tree
+# kept a 2.94 ns slew at the SCE pins)
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_pins {pad_s_test_mode/p2c pad_s_scan_en/p2c}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_pins {pad_s_test_mode/p2c pad_s_scan_en/p2c}]
 stamp repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 remove_rebuffer_chains
