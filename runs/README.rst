@@ -22,6 +22,8 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 10    clock tree (stopped)                                               1,017,183    r10_first_full_stages.rst
 11    global route (stopped) -0.14    -0.29    0.03                      1,014,614    r10_first_full_stages.rst
 12    GDS, sign-off          -2.73    -98.27   -0.28   0          10    1,014,614    r12_first_gds.rst
+13    global route (stopped) -1.76             -1.17   0                1,014,614    r13_propagated_clocks.rst
+14    GDS, no sign-off       -1.19    -91.42   -0.04   0          0     1,014,614    r13_propagated_clocks.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
