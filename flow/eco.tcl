@@ -1,10 +1,19 @@
-read_db $::env(FLOW_WORK)/5_2_route.odb
-source flow/corners.tcl
-source flow/rebuffer_chains.tcl
+# Round 1 repairs the routed database (5_2_route) at its extracted parasitics. The resizer estimates each net that it
+# changes from placement, which reads long detoured nets low, so round 2 takes round 1's routed result, strengthens
+# the drivers of long nets at the extracted parasitics and repairs again (5_4_eco).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+    set input 5_2_route
+    set output 5_3_eco
+} else {
+    set input 5_3_eco
+    set output 5_4_eco
+}
+read_db $::env(FLOW_WORK)/$input.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-# the SDC leaves the clocks ideal, so the built trees are propagated here
-set_propagated_clock [all_clocks]
+source flow/scenes.tcl
+source flow/rebuffer_chains.tcl
+source flow/long_nets.tcl
 set block [ord::get_db_block]
 
 proc stamp {step} {
@@ -13,19 +22,21 @@ proc stamp {step} {
 
 # extracted parasitics at both corners
 proc extract_both_corners {} {
-    set spef $::env(FLOW_WORK)/5_3_eco.spef
+    set spef $::env(FLOW_WORK)/$::output.spef
+    set_lef_cut_resistances
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    read_spef $spef
 }
 
 proc report_state {} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
-        set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
-        puts [format "eco: %s worst setup %.3f ns, worst hold %.3f ns" $corner $setup $hold]
+    foreach mode $::modes {
+        foreach corner {slow fast} {
+            set scene [sta::find_scene ${mode}_$corner]
+            set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+            set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+            puts [format "eco: %s %s worst setup %.3f ns, worst hold %.3f ns" $mode $corner $setup $hold]
+        }
     }
     puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints failing"
     puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violators"
@@ -57,7 +68,7 @@ set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
-set drc_report $::env(FLOW_WORK)/5_3_eco_drc.rpt
+set drc_report $::env(FLOW_WORK)/${output}_drc.rpt
 
 stamp start
 estimate_parasitics -placement
@@ -90,25 +101,75 @@ foreach inst [$block getInsts] {
 set signatures_before [net_signatures]
 stamp recorded
 
+# Strengthening the drivers of long nets (flow/long_nets.tcl) is left out unless ECO_LONG_NETS is 1: in run 15 it
+# changed 198 nets, whose new routes across the macro rows overflowed the incremental global route: unbounded, it was
+# stopped after 69 minutes; bounded to ten iterations, it left 1,004 overflows, and detailed routing still had about
+# 1,900 shorts on Metal3 to Metal5 after 14 iterations, so that run was stopped too.
+set long_nets [expr {[info exists ::env(ECO_LONG_NETS)] && $::env(ECO_LONG_NETS)}]
+if {$round > 1} {
+    if {$long_nets} {
+        strengthen_long_nets 0.1 1.2 0.5
+        stamp long_nets
+    }
+    # In shift and capture, clk reaches the SPI registers through the SPI test clock mux about 1.5 ns before the
+    # mean of the port registers (run 14 at sign-off: u_spi_regs.command[0] at 3.599 ns, mean 5.097 ns, against a
+    # port skew limit of 1.2 ns), and the SPI registers' data into the clk domain then misses hold. Two delay cells
+    # on the mux's test input delay the SPI tree in those modes only: func cuts that input.
+    set mux u_spi_clock_mux.u_cell
+    foreach mode {shift} {
+        set_mode $mode
+        if {[catch {get_property [get_pins {u_spi_regs.command\[0\]$_DFF_P_/CLK}] arrival_max_rise} arrival]} {
+            puts "eco: SPI register clock in $mode before: not read ($arrival)"
+        } else {
+            puts "eco: SPI register clock in $mode before: $arrival ns"
+        }
+    }
+    set_mode func
+    lassign [[$block findInst $mux] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set i 0} {$i < 2} {incr i} {
+        set input_net [get_nets -of_objects [get_pins $mux/A1]]
+        insert_buffer -net $input_net -load_pins [get_pins $mux/A1] -buffer_cell sg13g2_dlygate4sd3_1 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name test_clock_delay -net_name test_clock_delay
+    }
+    foreach mode {shift} {
+        set_mode $mode
+        if {[catch {get_property [get_pins {u_spi_regs.command\[0\]$_DFF_P_/CLK}] arrival_max_rise} arrival]} {
+            puts "eco: SPI register clock in $mode after: not read ($arrival)"
+        } else {
+            puts "eco: SPI register clock in $mode after: $arrival ns"
+        }
+    }
+    set_mode func
+}
+
 # repair at extracted parasitics
 # Nets that the resizer changes are estimated from placement, every other net keeps its extracted parasitics.
-# test_mode and scan_en are freed as at placement, so that their trees are repaired too (on run 12 the scan_en tree
-# kept a 2.94 ns slew at the SCE pins)
-unset_case_analysis [get_ports {test_mode scan_en}]
-unset_case_analysis [get_pins {pad_s_test_mode/p2c pad_s_scan_en/p2c}]
+# test_mode and scan_en are freed in every mode for the design repair, as at placement, so that their trees are
+# repaired too (on run 12 the scan_en tree kept a 2.94 ns slew at the SCE pins). Timing repair sees every mode.
+set test_controls {func {0 0} shift {1 1} bist {0 0} capture {1 0}}
+foreach mode $::modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    unset_case_analysis [get_pins {pad_s_test_mode/p2c pad_s_scan_en/p2c}]
+}
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-set_case_analysis 0 [get_pins {pad_s_test_mode/p2c pad_s_scan_en/p2c}]
+foreach mode $::modes {
+    set_mode $mode
+    lassign [dict get $test_controls $mode] test_mode scan_en
+    set_case_analysis $test_mode [get_ports test_mode]
+    set_case_analysis $test_mode [get_pins pad_s_test_mode/p2c]
+    set_case_analysis $scan_en [get_ports scan_en]
+    set_case_analysis $scan_en [get_pins pad_s_scan_en/p2c]
+}
+set_mode func
 stamp repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 remove_rebuffer_chains
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 stamp repair_setup
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins pad_s_scan_en/p2c]
 repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_pins pad_s_scan_en/p2c]
 stamp repair_hold
 report_state
 
@@ -151,7 +212,10 @@ dict for {name pins} [net_signatures] {
     incr dirty
 }
 puts "eco: $dirty nets to reroute"
-global_route -end_incremental -congestion_report_file $::env(FLOW_WORK)/5_3_congestion.rpt
+# Round 2 of run 15 spent 69 minutes in the incremental router's maze iterations and was stopped. The iterations
+# are bounded, and congestion that remains is left to the detailed router, which reports any violation.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $::env(FLOW_WORK)/${output}_congestion.rpt
 stamp global_route
 
 # detailed routing
@@ -179,10 +243,67 @@ proc destroy_extended_wires {} {
     puts "eco: $destroyed wires with extensions destroyed"
 }
 
+# Incremental global routing leaves some of the nets that the repair creates without a guide, and the detailed router
+# skips a net without a guide silently: run 14's ECO left 218 nets, most of them from hold and rebuffer cells, with
+# no wire and reported no violation. Each such net gets guides over its pins' box, widened by one global-route cell,
+# on Metal1 to Metal3.
+proc guide_unguided_nets {} {
+    set tech [ord::get_db_tech]
+    set metal1 [$tech findLayer Metal1]
+    set metal2 [$tech findLayer Metal2]
+    set metal3 [$tech findLayer Metal3]
+    set grid [$::block getGCellGrid]
+    set margin [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+    set guided 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getGuides]] > 0} continue
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            lappend boxes [$iterm getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend boxes [$bterm getBBox]
+        }
+        if {[llength $boxes] < 2} continue
+        set box [lindex $boxes 0]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        foreach box $boxes {
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set rect [odb::Rect x [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        set guide [odb::dbGuide_create $net $metal1 $metal2 $rect 0]
+        $guide setIsConnectedToTerm 1
+        odb::dbGuide_create $net $metal2 $metal3 $rect 0
+        odb::dbGuide_create $net $metal3 $metal3 $rect 0
+        incr guided
+    }
+    puts "eco: $guided nets without a guide given guides over their pins"
+}
+
+# signal nets with two or more pins and no wire
+proc count_unrouted_nets {} {
+    set unrouted 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr unrouted
+        }
+    }
+    return $unrouted
+}
+
 # On a routed database the router can also stop on a pin without an access point (DRT-1231), on nets that the
 # repair did not touch. That net's wire is destroyed and the route run again.
 proc route_changes {} {
     destroy_extended_wires
+    guide_unguided_nets
     for {set attempt 0} {$attempt < 3} {incr attempt} {
         if {![catch {detailed_route -output_drc $::drc_report -droute_end_iter $::end_iteration -verbose 1} message]} {
             stamp detailed_route
@@ -209,11 +330,16 @@ route_changes
 
 # antennas
 # Each repair needs another detailed route, so at most three rounds are made.
-for {set round 0} {$round < 3} {incr round} {
+for {set antenna_round 0} {$antenna_round < 3} {incr antenna_round} {
     if {![repair_antennas -ratio_margin 10]} {
         break
     }
     route_changes
+}
+set unrouted [count_unrouted_nets]
+puts "eco: $unrouted signal nets without a wire"
+if {$unrouted > 0} {
+    error "eco: $unrouted signal nets are left without a wire"
 }
 check_antennas
 puts "eco: [ant::antenna_violation_count] antenna nets"
@@ -223,7 +349,7 @@ close $channel
 check_placement -verbose
 stamp antennas
 
-write_db $::env(FLOW_WORK)/5_3_eco.odb
+write_db $::env(FLOW_WORK)/$output.odb
 
 # routed timing
 extract_both_corners
