@@ -26,7 +26,7 @@ proc extract_both_corners {} {
     set_lef_cut_resistances
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    read_corner_parasitics $spef
 }
 
 proc report_state {} {

@@ -18,7 +18,7 @@ write_verilog $::env(FLOW_WORK)/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_WORK)/6_final.spef
-read_spef $::env(FLOW_WORK)/6_final.spef
+read_corner_parasitics $::env(FLOW_WORK)/6_final.spef
 foreach mode $::modes {
     foreach corner {slow fast} {
         set scene [sta::find_scene ${mode}_$corner]

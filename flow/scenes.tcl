@@ -27,9 +27,11 @@ foreach mode $::modes {
 }
 set_mode func
 
-# Extraction takes each cut layer's resistance from the database, and the platform's setRC.tcl sets a tenth of the
-# technology LEF's values there (2 ohm for Via1 to Via4 against 20), so extraction read every via low. The LEF's
-# values are set back before each extraction.
+# The platform's setRC.tcl leaves a tenth of the technology LEF's cut resistances in the database (2 ohm for Via1 to
+# Via4 against 20), which the placement and global-route estimates of changed nets use. Sign-off sets the LEF's
+# values before its extraction, and so does the flow. The extraction itself was the same either way on run 14's
+# database (every net's resistance in the flow's and sign-off's parasitics agreed), so the gap between the flow's
+# and sign-off's slack lay in the corner scaling below, not here.
 proc set_lef_cut_resistances {} {
     set tech [ord::get_db_tech]
     set channel [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
@@ -58,4 +60,27 @@ proc set_lef_cut_resistances {} {
         error "no cut layer resistance found in the technology LEF"
     }
     puts "cut resistances from the technology LEF (ohm): [join $set_layers {, }]"
+}
+
+# Sign-off reads slow with the maximum RC and fast with the minimum: its parasitics carry the typical extraction with
+# the wire capacitance scaled by 1.12 and 0.88 (the C_UNIT of run 14's sign-off parasitics). Read at one scale, the
+# flow saw -1.07 ns of setup at slow where sign-off saw -2.06 ns on the same database, and missed hold in capture
+# by less. The typical extraction is read here at the same scales.
+set ::rc_scale {slow 1.12 fast 0.88}
+proc read_corner_parasitics {spef} {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {![regexp -lineanchor {^\*C_UNIT 1 PF$} $text]} {
+        error "$spef has no '*C_UNIT 1 PF' line to scale"
+    }
+    dict for {corner scale} $::rc_scale {
+        set scaled [file rootname $spef].$corner.spef
+        set channel [open $scaled w]
+        puts -nonewline $channel [regsub -lineanchor {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $channel
+        foreach mode $::modes {
+            read_spef -corner ${mode}_$corner $scaled
+        }
+    }
 }

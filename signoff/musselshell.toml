@@ -35,15 +35,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"
 
-# output pads
-# The board's 10 pF on each output lies above the output pads' Liberty limits (2.1 to 2.2 pF, 1.2 ns), which no
-# pad in the kit meets, while their tables reach 15 pF (sg13g2_IOPadOut16mA) and 10 pF (sg13g2_IOPadTriOut16mA).
-# The pads' outside pins are held to their tables' range.
-[[timing.macro_pin]]
-name = ["pad_w_tdm_sout/pad", "pad_w_tdm_rout/pad", "pad_n_spi_miso/pad", "pad_n_irq/pad", "pad_n_bist_fail/pad",
-        "pad_e_scan_out0/pad", "pad_e_scan_out1/pad", "pad_e_scan_out2/pad", "pad_e_scan_out3/pad"]
-reason = "a board load of 10 pF lies above the output pads' Liberty limits and within their tables"
-
 # lockup latches
 [[allow]]
 what = "latch"
