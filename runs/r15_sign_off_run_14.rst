@@ -100,8 +100,9 @@ attempt  changes                                    after repair (flow, at the s
                                                                                            1,900 shorts after 14
                                                                                            detailed iterations,
                                                                                            stopped
-15b      SPI test clock delay, every mode, one      setup -0.32 ns, hold -0.15 ns in       130 violations after 53
-         scale                                      capture (unscaled)                     detailed iterations
+15b      SPI test clock delay, every mode, one      setup -0.32 ns, hold -0.15 ns in       124 violations after 60
+         scale                                      capture (unscaled)                     detailed iterations,
+                                                                                           stopped at landing
 15c      as 15b with the 1.12 and 0.88 scales       from -2.06 to -0.54 ns of setup; hold  stopped before detailed
                                                     from -2.14 to -0.29 ns in capture      routing, for the probe
 ======== ========================================== ====================================== ========================
