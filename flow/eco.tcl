@@ -169,6 +169,10 @@ repair_timing -setup -repair_tns 100 -skip_last_gasp
 remove_rebuffer_chains
 repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
 stamp repair_setup
+# Run 15c left 47 slew and 29 capacitance violators after the setup repair; the design repair is made again before
+# the hold repair, with the test controls held per mode.
+repair_design -slew_margin 10 -cap_margin 10
+stamp repair_design_again
 repair_timing -hold -hold_margin 0.05
 stamp repair_hold
 report_state
@@ -196,22 +200,53 @@ global_connect
 stamp placed
 
 # reroute every net whose pins changed or moved
-# One pin of each such net is connected again, so that the global router takes the net as changed.
+# One pin of each such net is connected again, so that the global router takes the net as changed. The incremental
+# router takes only nets that change while it runs, and a net that has no guide when it starts stays without one
+# even when its pins are connected again: run 14's ECO left 218 such nets from its repairs without a wire. Each net
+# without a guide is therefore made again under its own name, with its pins moved over, as the repair does when it
+# splits a net while the router runs.
+proc recreate_net {net} {
+    set name [$net getName]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    set sigtype [$net getSigType]
+    $net rename "${name}_eco_replaced"
+    set new [odb::dbNet_create $::block $name]
+    $new setSigType $sigtype
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new
+    }
+    foreach bterm $bterms {
+        $bterm disconnect
+        $bterm connect $new
+    }
+    odb::dbNet_destroy $net
+}
 set dirty 0
+set recreated 0
 dict for {name pins} [net_signatures] {
-    if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
     set net [$block findNet $name]
+    set guided [expr {[llength [$net getGuides]] > 0}]
+    set changed [expr {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins}]
+    if {!$changed && ($guided || [$net getWire] ne "NULL")} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {$guided} {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr dirty
+    } else {
+        recreate_net $net
+        incr recreated
     }
-    incr dirty
 }
-puts "eco: $dirty nets to reroute"
+puts "eco: $dirty changed nets connected again, $recreated nets without a guide made again"
 # Round 2 of run 15 spent 69 minutes in the incremental router's maze iterations and was stopped. The iterations
 # are bounded, and congestion that remains is left to the detailed router, which reports any violation.
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
