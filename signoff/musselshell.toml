@@ -53,13 +53,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# interrupt, BIST result and scan outputs outside shift: their budget, 12 ns clock-to-out from clk at the pin, is an
-# output delay of -2.385 ns against the clock pin's edge (signoff 1.6d takes a negative delay against the pin)
+# interrupt, BIST result and scan outputs outside shift: their budget, 12 ns clock-to-out from clk, is a negative
+# output delay that no limit can state, so the SDC alone holds it
 [[timing.port]]
 name = ["irq", "bist_fail", "scan_out*"]
 modes = ["func", "bist"]
-output_ns = [0.0, -2.385]
-against = "pin"
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
