@@ -364,11 +364,14 @@ proc route_changes {} {
 route_changes
 
 # antennas
-# Each repair needs another detailed route, so at most three rounds are made.
+# Each repair needs another detailed route, so at most three rounds are made. The rounds follow the checker's count:
+# repair_antennas returned true with no violation found, and run 16 then spent a detailed route for nothing.
 for {set antenna_round 0} {$antenna_round < 3} {incr antenna_round} {
-    if {![repair_antennas -ratio_margin 10]} {
+    check_antennas
+    if {[ant::antenna_violation_count] == 0} {
         break
     }
+    repair_antennas -ratio_margin 10
     route_changes
 }
 set unrouted [count_unrouted_nets]
