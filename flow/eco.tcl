@@ -2,12 +2,10 @@
 # changes from placement, which reads long detoured nets low, so round 2 takes round 1's routed result, strengthens
 # the drivers of long nets at the extracted parasitics and repairs again (5_4_eco).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$round == 1} {
-    set input 5_2_route
-    set output 5_3_eco
-} else {
-    set input 5_3_eco
-    set output 5_4_eco
+set input [lindex {5_2_route 5_3_eco 5_4_eco} [expr {$round - 1}]]
+set output [lindex {5_3_eco 5_4_eco 5_5_eco} [expr {$round - 1}]]
+if {$input eq ""} {
+    error "eco: no round $round"
 }
 read_db $::env(FLOW_WORK)/$input.odb
 set ::clock_tree_built 1
@@ -106,7 +104,7 @@ stamp recorded
 # stopped after 69 minutes; bounded to ten iterations, it left 1,004 overflows, and detailed routing still had about
 # 1,900 shorts on Metal3 to Metal5 after 14 iterations, so that run was stopped too.
 set long_nets [expr {[info exists ::env(ECO_LONG_NETS)] && $::env(ECO_LONG_NETS)}]
-if {$round > 1} {
+if {$round == 2} {
     if {$long_nets} {
         strengthen_long_nets 0.1 1.2 0.5
         stamp long_nets
@@ -117,14 +115,14 @@ if {$round > 1} {
     # on the mux's test input delay the SPI tree in those modes only: func cuts that input.
     set mux u_spi_clock_mux.u_cell
     foreach mode {shift} {
-        set_mode $mode
+        use_mode $mode
         if {[catch {get_property [get_pins {u_spi_regs.command\[0\]$_DFF_P_/CLK}] arrival_max_rise} arrival]} {
             puts "eco: SPI register clock in $mode before: not read ($arrival)"
         } else {
             puts "eco: SPI register clock in $mode before: $arrival ns"
         }
     }
-    set_mode func
+    use_mode func
     lassign [[$block findInst $mux] getLocation] x y
     set dbu [$block getDbUnitsPerMicron]
     for {set i 0} {$i < 2} {incr i} {
@@ -134,14 +132,14 @@ if {$round > 1} {
             -buffer_name test_clock_delay -net_name test_clock_delay
     }
     foreach mode {shift} {
-        set_mode $mode
+        use_mode $mode
         if {[catch {get_property [get_pins {u_spi_regs.command\[0\]$_DFF_P_/CLK}] arrival_max_rise} arrival]} {
             puts "eco: SPI register clock in $mode after: not read ($arrival)"
         } else {
             puts "eco: SPI register clock in $mode after: $arrival ns"
         }
     }
-    set_mode func
+    use_mode func
 }
 
 # repair at extracted parasitics
@@ -150,20 +148,20 @@ if {$round > 1} {
 # repaired too (on run 12 the scan_en tree kept a 2.94 ns slew at the SCE pins). Timing repair sees every mode.
 set test_controls {func {0 0} shift {1 1} bist {0 0} capture {1 0}}
 foreach mode $::modes {
-    set_mode $mode
+    use_mode $mode
     unset_case_analysis [get_ports {test_mode scan_en}]
     unset_case_analysis [get_pins {pad_s_test_mode/p2c pad_s_scan_en/p2c}]
 }
 repair_design -slew_margin 10 -cap_margin 10
 foreach mode $::modes {
-    set_mode $mode
+    use_mode $mode
     lassign [dict get $test_controls $mode] test_mode scan_en
     set_case_analysis $test_mode [get_ports test_mode]
     set_case_analysis $test_mode [get_pins pad_s_test_mode/p2c]
     set_case_analysis $scan_en [get_ports scan_en]
     set_case_analysis $scan_en [get_pins pad_s_scan_en/p2c]
 }
-set_mode func
+use_mode func
 stamp repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 remove_rebuffer_chains
@@ -175,6 +173,54 @@ repair_design -slew_margin 10 -cap_margin 10
 stamp repair_design_again
 repair_timing -hold -hold_margin 0.05
 stamp repair_hold
+
+# The hold repair can leave a few endpoints (RSZ-0064): in run 16, scan_in[0] and tdm_rin into their first registers
+# in capture at slow, -0.31 and -0.08 ns, behind five delay cells each and 5.6 ns of clock latency. Each endpoint
+# still failing gets delay cells on its own pin, about 0.55 ns each at slow, where its setup slack in every scene
+# leaves room for 0.7 ns a cell and 0.3 ns besides.
+proc mend_hold {} {
+    set worst [dict create]
+    foreach mode $::modes {
+        foreach corner {slow fast} {
+            set scene [sta::find_scene ${mode}_$corner]
+            foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 \
+                    -endpoint_path_count 1 -scenes $scene] {
+                set name [get_full_name [$path pin]]
+                set slack [$path slack]
+                if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+                    dict set worst $name $slack
+                }
+            }
+        }
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    dict for {name slack} $worst {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            puts [format "eco: hold at %s %.3f ns left: not a cell pin" $name [expr {$slack * 1e9}]]
+            continue
+        }
+        set cells [expr {int(ceil((-$slack + 0.05e-9) / 0.55e-9))}]
+        set setup 1.0
+        foreach path [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+            set setup [expr {min($setup, [$path slack])}]
+        }
+        if {$setup < $cells * 0.7e-9 + 0.3e-9} {
+            puts [format "eco: hold at %s %.3f ns left: setup slack %.3f ns leaves no room" $name \
+                [expr {$slack * 1e9}] [expr {$setup * 1e9}]]
+            continue
+        }
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        for {set i 0} {$i < $cells} {incr i} {
+            insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name hold_mend -net_name hold_mend
+        }
+        puts [format "eco: hold at %s %.3f ns: %d delay cells" $name [expr {$slack * 1e9}] $cells]
+    }
+}
+mend_hold
+stamp mend_hold
 report_state
 
 # legalise new and resized cells only

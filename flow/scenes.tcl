@@ -20,12 +20,24 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # as in corners.tcl: pads are placed by the ring script, never by the resizer
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Commands that name clocks, pins or case analysis act on the mode of the command scene. set_mode leaves that scene
+# alone: after it, all_clocks still gave the last read mode's clock (capture), so up to run 16 only capture had
+# propagated clocks and func, shift and bist were timed and repaired with ideal clocks (run 16's ECO database: -1.02 ns
+# of setup in func with ideal clocks, -1.76 ns propagated). use_mode sets the command scene to the mode's slow scene.
+proc use_mode {mode} {
+    sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+    if {[sta::cmd_mode_name] ne $mode} {
+        error "use_mode: the command mode is [sta::cmd_mode_name], not $mode"
+    }
+}
+
 # the SDCs leave the clocks ideal, so the built trees are propagated in every mode
 foreach mode $::modes {
-    set_mode $mode
+    use_mode $mode
     set_propagated_clock [all_clocks]
+    puts "scenes: $mode: [llength [all_clocks]] clocks propagated"
 }
-set_mode func
+use_mode func
 
 # The platform's setRC.tcl leaves a tenth of the technology LEF's cut resistances in the database (2 ohm for Via1 to
 # Via4 against 20), which the placement and global-route estimates of changed nets use. Sign-off sets the LEF's
