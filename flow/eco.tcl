@@ -91,6 +91,22 @@ dict for {name copy} $routed_wires {
 stamp extracted
 report_state
 
+# insert_buffer appends the same number to the cell's and the net's names, so that a net named like its buffer is a
+# cell and a signal of one name in the netlist, which sign-off's netlist reader refuses: run 16's SPI test clock delay
+# made test_clock_delay35586 both. Such nets are renamed.
+proc rename_clashing_nets {} {
+    set renamed 0
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {[$::block findInst $name] ne "NULL"} {
+            $net rename "${name}_net"
+            incr renamed
+        }
+    }
+    puts "eco: $renamed nets named like a cell renamed"
+}
+rename_clashing_nets
+
 # placement before repair
 set placed [dict create]
 foreach inst [$block getInsts] {
@@ -129,7 +145,7 @@ if {$round == 2} {
         set input_net [get_nets -of_objects [get_pins $mux/A1]]
         insert_buffer -net $input_net -load_pins [get_pins $mux/A1] -buffer_cell sg13g2_dlygate4sd3_1 \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name test_clock_delay -net_name test_clock_delay
+            -buffer_name test_clock_delay -net_name test_clock_delay_net
     }
     foreach mode {shift} {
         use_mode $mode
@@ -214,7 +230,7 @@ proc mend_hold {} {
         for {set i 0} {$i < $cells} {incr i} {
             insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name hold_mend -net_name hold_mend
+                -buffer_name hold_mend -net_name hold_mend_net
         }
         puts [format "eco: hold at %s %.3f ns: %d delay cells" $name [expr {$slack * 1e9}] $cells]
     }
@@ -433,6 +449,7 @@ close $channel
 check_placement -verbose
 stamp antennas
 
+rename_clashing_nets
 write_db $::env(FLOW_WORK)/$output.odb
 
 # routed timing
