@@ -2,8 +2,8 @@
 # changes from placement, which reads long detoured nets low, so round 2 takes round 1's routed result, strengthens
 # the drivers of long nets at the extracted parasitics and repairs again (5_4_eco).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set input [lindex {5_2_route 5_3_eco 5_4_eco} [expr {$round - 1}]]
-set output [lindex {5_3_eco 5_4_eco 5_5_eco} [expr {$round - 1}]]
+set input [lindex {5_2_route 5_3_eco 5_4_eco 5_5_eco} [expr {$round - 1}]]
+set output [lindex {5_3_eco 5_4_eco 5_5_eco 5_6_eco} [expr {$round - 1}]]
 if {$input eq ""} {
     error "eco: no round $round"
 }
@@ -156,6 +156,15 @@ if {$round == 2} {
         }
     }
     use_mode func
+}
+
+# Round 4 strengthens the drivers of long nets that still break the slew limit or lie on failing paths at the
+# extracted parasitics. After round 3 of run 17, repair_design found 38 slew and 53 capacitance violations and
+# inserted no buffer: its own estimate of each such net, from placement, reads the detour round the macros short
+# (run 16 at sign-off: a sg13g2_nor2b_2 drove 480 fF with a 3.08 ns slew on the worst path).
+if {$round == 4} {
+    strengthen_long_nets 0.15 2.0 -0.1
+    stamp long_nets
 }
 
 # repair at extracted parasitics

@@ -53,7 +53,7 @@ proc strengthen_long_nets {min_cap_pf max_slew_ns min_slack_ns} {
             lassign [$inst getLocation] x y
             insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_$strength \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name long_net -net_name long_net
+                -buffer_name long_net -net_name long_net_net
             incr buffered
         }
         puts [format "long net %s: %.3f pF of wire, slew %.2f ns, slack %.2f ns, driver %s %s" \
