@@ -103,10 +103,9 @@ $(eval $(call content_stamp,5_2_route,flow/detail_route.tcl $(STAMPS)/5_2_settin
 $(FLOW_WORK)/5_2_route.odb: $(FLOW_WORK)/5_1_grt.odb $(STAMPS)/5_2_settings.txt $(STAMPS)/5_2_route.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log
 
-# repair at extracted parasitics, routed incrementally, in four rounds: each later round repairs what the previous
-# round's placement estimates of the nets that it changed missed once they were routed and extracted, and
-# the fourth strengthens the drivers of long nets that still break the slew limit
-eco: $(FLOW_WORK)/5_6_eco.odb
+# repair at extracted parasitics, routed incrementally, in three rounds: each later round repairs what the previous
+# round's placement estimates of the nets that it changed missed once they were routed and extracted
+eco: $(FLOW_WORK)/5_5_eco.odb
 
 $(eval $(call content_stamp,5_3_eco,flow/eco.tcl flow/scenes.tcl flow/rebuffer_chains.tcl flow/long_nets.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
 $(FLOW_WORK)/5_3_eco.odb: $(FLOW_WORK)/5_2_route.odb $(STAMPS)/5_2_settings.txt $(STAMPS)/5_3_eco.sha
@@ -118,14 +117,11 @@ $(FLOW_WORK)/5_4_eco.odb: $(FLOW_WORK)/5_3_eco.odb $(STAMPS)/5_3_eco.sha
 $(FLOW_WORK)/5_5_eco.odb: $(FLOW_WORK)/5_4_eco.odb $(STAMPS)/5_3_eco.sha
 	ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_5_eco.log
 
-$(FLOW_WORK)/5_6_eco.odb: $(FLOW_WORK)/5_5_eco.odb $(STAMPS)/5_3_eco.sha
-	ECO_ROUND=4 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_6_eco.log
-
 # fill cells, final views and the GDS with its seal ring
 final: $(FLOW_WORK)/6_final.gds
 
 $(eval $(call content_stamp,6_final,flow/final.tcl flow/scenes.tcl $(wildcard constraints/*.sdc)))
-$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_6_eco.odb $(STAMPS)/6_final.sha
+$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_5_eco.odb $(STAMPS)/6_final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_LOG)/6_final.log
 
 $(eval $(call content_stamp,6_gds,flow/gds.sh flow/fill.py))

@@ -162,6 +162,9 @@ if {$round == 2} {
 # extracted parasitics. After round 3 of run 17, repair_design found 38 slew and 53 capacitance violations and
 # inserted no buffer: its own estimate of each such net, from placement, reads the detour round the macros short
 # (run 16 at sign-off: a sg13g2_nor2b_2 drove 480 fF with a 3.08 ns slew on the worst path).
+# Round 4 is not in the Makefile's chain: in run 18 it stopped at its first replace_cell with EST-0104 (inconsistent
+# parasitics state). The probe on run 16's database, which read the extracted parasitics without estimating placement
+# parasitics first, ran through; the cause has not been settled. ECO_ROUND=4 runs it by hand on 5_5_eco.odb.
 if {$round == 4} {
     strengthen_long_nets 0.15 2.0 -0.1
     stamp long_nets
