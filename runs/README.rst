@@ -25,13 +25,21 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 13    global route (stopped) -1.76             -1.17   0                1,014,614    r13_propagated_clocks.rst
 14    GDS, no sign-off       -1.19    -91.42   -0.04   0          0     1,014,614    r13_propagated_clocks.rst
 14    sign-off, whole        -1.97    -422.30  -0.054  0          0     1,014,614    r15_sign_off_run_14.rst
-15    ECO round 2 (stopped)  -0.54                    -                124   1,014,614    r15_sign_off_run_14.rst
+15    ECO round 2 (stopped)  -0.54                                124   1,014,614    r15_sign_off_run_14.rst
+16    sign-off, whole        -1.75    -47.21   -0.017  0          0     1,014,614    r16_modes_and_eco_rounds.rst
+17    sign-off, no drc       -1.74    -25.70   met     0          0     1,014,614    r16_modes_and_eco_rounds.rst
+18    ECO round 4 (failed)                                                1,014,614    r16_modes_and_eco_rounds.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Run 14's second row is its whole sign-off run, at the slow corner with sign-off's scaled wire capacitance; its hold
 column gives func at fast (shift and capture miss by 2.14 ns at slow). Run 15 restarts from run 14's first ECO round:
 its WNS is attempt 15c's after repair and before routing, and its DRC count attempt 15b's after 60 detailed-routing
 iterations, when it was stopped (``r15_sign_off_run_14.rst``).
+
+Runs 16 and 17 restart from run 14's first ECO round. Run 16 is its second round with every net routed, signed off
+whole; run 17 adds a third round on run 16's result, timed with every mode's clocks propagated (up to run 16 the
+flow's ECO timed func, shift and bist with ideal clocks), and was signed off without ``drc``. Run 18 tried a fourth
+round and stopped on a resizer error (``r16_modes_and_eco_rounds.rst``).
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
 repair, so its slack is the unrepaired figure. In run 06 the core is 2,260.32 x 2,294.46 um and the die 3,020 um
