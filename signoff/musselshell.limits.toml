@@ -1,4 +1,4 @@
-# Musselshell-EC sign-off limits, from the specification. The outline joins them at RTL freeze.
+# Musselshell-EC sign-off limits, from the specification, with the outline of RTL freeze
 kind = "block"
 kit = "ihp-sg13g2"
 
@@ -94,7 +94,21 @@ driver = "sg13g2_buf_4"
 load_ff = 10000
 against = "pin"
 
+# interrupt, BIST result and scan outputs outside shift: valid 12 ns after the clk edge, into 10 pF
+[[timing.port]]
+name = ["irq", "bist_fail", "scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, -2.385]
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
 # all 32 channels within one 8 kHz frame of 13,000 core cycles, at full load
 [[goal]]
 figure = "bench_frame_cycles"
 max = 13000
+
+# outline at RTL freeze: 3,050 um square, from 52% utilization of the free core
+[[goal]]
+figure = "die_area_um2"
+max = 9302500

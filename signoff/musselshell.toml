@@ -53,14 +53,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# interrupt, BIST result and scan outputs outside shift: their budget, 12 ns clock-to-out from clk, is a negative
-# output delay that no limit can state, so the SDC alone holds it
-[[timing.port]]
-name = ["irq", "bist_fail", "scan_out*"]
-modes = ["func", "bist"]
-driver = "sg13g2_buf_4"
-load_ff = 10000
-
 # scan inputs outside shift: static, timed as any core input
 [[timing.port]]
 name = ["scan_in*"]
