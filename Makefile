@@ -58,7 +58,7 @@ $(FLOW_WORK)/2_3_pdn.odb: $(FLOW_WORK)/2_2_macros.odb $(STAMPS)/2_3_pdn.sha
 # placement
 place: $(FLOW_WORK)/3_4_place.odb
 
-$(eval $(call content_stamp,3_1_global,flow/global_place.tcl))
+$(eval $(call content_stamp,3_1_global,flow/global_place.tcl flow/bridge.tcl))
 $(FLOW_WORK)/3_1_global.odb: $(FLOW_WORK)/2_3_pdn.odb $(STAMPS)/3_1_global.sha
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(STAGE_LOG)/3_1_global.log
 
@@ -66,7 +66,7 @@ $(eval $(call content_stamp,3_2_scan,flow/scan_stitch.tcl))
 $(FLOW_WORK)/3_2_scan.odb: $(FLOW_WORK)/3_1_global.odb $(STAMPS)/3_2_scan.sha
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(STAGE_LOG)/3_2_scan.log
 
-$(eval $(call content_stamp,3_3_repair,flow/repair.tcl flow/rebuffer_chains.tcl))
+$(eval $(call content_stamp,3_3_repair,flow/repair.tcl flow/bridge.tcl flow/rebuffer_chains.tcl))
 $(FLOW_WORK)/3_3_repair.odb: $(FLOW_WORK)/3_2_scan.odb $(STAMPS)/3_3_repair.sha
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(STAGE_LOG)/3_3_repair.log
 
@@ -103,25 +103,18 @@ $(eval $(call content_stamp,5_2_route,flow/detail_route.tcl $(STAMPS)/5_2_settin
 $(FLOW_WORK)/5_2_route.odb: $(FLOW_WORK)/5_1_grt.odb $(STAMPS)/5_2_settings.txt $(STAMPS)/5_2_route.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log
 
-# repair at extracted parasitics, routed incrementally, in three rounds: each later round repairs what the previous
-# round's placement estimates of the nets that it changed missed once they were routed and extracted
-eco: $(FLOW_WORK)/5_5_eco.odb
+# repair at extracted parasitics, routed incrementally
+eco: $(FLOW_WORK)/5_3_eco.odb
 
-$(eval $(call content_stamp,5_3_eco,flow/eco.tcl flow/scenes.tcl flow/rebuffer_chains.tcl flow/long_nets.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
+$(eval $(call content_stamp,5_3_eco,flow/eco.tcl flow/scenes.tcl flow/rebuffer_chains.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
 $(FLOW_WORK)/5_3_eco.odb: $(FLOW_WORK)/5_2_route.odb $(STAMPS)/5_2_settings.txt $(STAMPS)/5_3_eco.sha
-	ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log
-
-$(FLOW_WORK)/5_4_eco.odb: $(FLOW_WORK)/5_3_eco.odb $(STAMPS)/5_3_eco.sha
-	ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_4_eco.log
-
-$(FLOW_WORK)/5_5_eco.odb: $(FLOW_WORK)/5_4_eco.odb $(STAMPS)/5_3_eco.sha
-	ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_5_eco.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log
 
 # fill cells, final views and the GDS with its seal ring
 final: $(FLOW_WORK)/6_final.gds
 
 $(eval $(call content_stamp,6_final,flow/final.tcl flow/scenes.tcl $(wildcard constraints/*.sdc)))
-$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_5_eco.odb $(STAMPS)/6_final.sha
+$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_3_eco.odb $(STAMPS)/6_final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_LOG)/6_final.log
 
 $(eval $(call content_stamp,6_gds,flow/gds.sh flow/fill.py))

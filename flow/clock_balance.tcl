@@ -154,7 +154,7 @@ proc sinks_below {net} {
 }
 
 # whether a net lies behind a clock gate, traced back through tree buffers
-proc gated {net} {
+proc gated {net {trunk_is_root 1}} {
     while 1 {
         set driver {}
         foreach iterm [$net getITerms] {
@@ -166,6 +166,9 @@ proc gated {net} {
             return 0
         }
         set master [[$driver getMaster] getName]
+        if {$trunk_is_root && [string match u_trunk_gate.* [$driver getName]]} {
+            return 0
+        }
         if {[string match sg13g2_slgcp_* $master]} {
             return 1
         }
@@ -196,12 +199,14 @@ proc mean_arrival {iterms} {
 }
 
 # groups: each gate with the registers behind it, and each leaf net of ungated registers or macro pins
+# The trunk gate stands ahead of every group and counts as a root: delay ahead of it would move every sink.
+# The scan output stages stay ahead of the balance, so that scan_out is launched early.
 proc balance_groups {} {
     global block
     set groups {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[string match sg13g2_slgcp_* [$master getName]]} {
+        if {[string match sg13g2_slgcp_* [$master getName]] && ![string match u_trunk_gate.* [$inst getName]]} {
             set registers [sinks_below [[$inst findITerm GCLK] getNet]]
             if {[llength $registers] > 0} {
                 lappend groups [list [list [$inst findITerm CLK]] $registers]
@@ -217,7 +222,8 @@ proc balance_groups {} {
             set pin [[$iterm getMTerm] getName]
             if {[[$inst getMaster] isBlock] && [string match *CLK $pin]} {
                 lappend direct $iterm
-            } elseif {$pin eq "CLK" && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+            } elseif {$pin eq "CLK" && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] \
+                    && ![string match scan_out_stage_* [$inst getName]]} {
                 lappend direct $iterm
             }
         }
@@ -249,7 +255,7 @@ set halved 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
     set out [[$inst findITerm X] getNet]
-    if {$out eq "NULL" || [$out getSigType] ne "CLOCK" || [gated $out]} continue
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK" || [gated $out 0]} continue
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
     incr halved
 }

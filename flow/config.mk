@@ -50,6 +50,7 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 
 # floorplan
 export CORE_UTILIZATION = 52
+export DIE_SIZE = 3050
 export MACRO_HALO = 10
 export MACRO_GAP = 4.8
 export BRIDGE_WIDTH = 160

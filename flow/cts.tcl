@@ -4,11 +4,12 @@ read_sdc $::env(SDC_FILE)
 puts "cts: start at [clock format [clock seconds] -format %T]"
 
 # clock trees
-# The kit's fanout limit of 8 binds the trees too, so leaves take at most 8 sinks and the trunk is buffered
-# every 100 um.
+# The kit's fanout limit of 8 binds the trees too, so leaves take at most 8 sinks. Trunk buffers every 300 um
+# put the latest register group 0.8 ns earlier than every 100 um did (4.42 against 5.24 ns at slow, placement
+# parasitics, cd5cffd's placement).
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -root_buf sg13g2_buf_16 \
+    -distance_between_buffers 300 -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets -dont_use_dummy_load
 puts "cts: tree built at [clock format [clock seconds] -format %T]"
 detailed_placement

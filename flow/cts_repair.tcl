@@ -14,9 +14,9 @@ report_worst_slack -min
 
 # setup at slow, hold at fast
 # scan_en is freed for hold repair, so that the chains' short paths are padded too.
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp
 remove_rebuffer_chains
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp -skip_buffering
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins pad_s_scan_en/p2c]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

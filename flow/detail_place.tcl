@@ -8,9 +8,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # Cells that the global placer left in halos move far when legalized, so setup is repaired once more.
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp
 remove_rebuffer_chains
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose

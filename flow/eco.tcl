@@ -1,17 +1,9 @@
-# Round 1 repairs the routed database (5_2_route) at its extracted parasitics. The resizer estimates each net that it
-# changes from placement, which reads long detoured nets low, so round 2 takes round 1's routed result, strengthens
-# the drivers of long nets at the extracted parasitics and repairs again (5_4_eco).
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set input [lindex {5_2_route 5_3_eco 5_4_eco 5_5_eco} [expr {$round - 1}]]
-set output [lindex {5_3_eco 5_4_eco 5_5_eco 5_6_eco} [expr {$round - 1}]]
-if {$input eq ""} {
-    error "eco: no round $round"
-}
+set input 5_2_route
+set output 5_3_eco
 read_db $::env(FLOW_WORK)/$input.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source flow/rebuffer_chains.tcl
-source flow/long_nets.tcl
 set block [ord::get_db_block]
 
 proc stamp {step} {
@@ -115,60 +107,37 @@ foreach inst [$block getInsts] {
 set signatures_before [net_signatures]
 stamp recorded
 
-# Strengthening the drivers of long nets (flow/long_nets.tcl) is left out unless ECO_LONG_NETS is 1: in run 15 it
-# changed 198 nets, whose new routes across the macro rows overflowed the incremental global route: unbounded, it was
-# stopped after 69 minutes; bounded to ten iterations, it left 1,004 overflows, and detailed routing still had about
-# 1,900 shorts on Metal3 to Metal5 after 14 iterations, so that run was stopped too.
-set long_nets [expr {[info exists ::env(ECO_LONG_NETS)] && $::env(ECO_LONG_NETS)}]
-if {$round == 2} {
-    if {$long_nets} {
-        strengthen_long_nets 0.1 1.2 0.5
-        stamp long_nets
+# In shift and capture, clk reaches the SPI registers through the SPI test clock mux about 1.5 ns before the
+# mean of the port registers (run 14 at sign-off: u_spi_regs.command[0] at 3.599 ns, mean 5.097 ns, against a
+# port skew limit of 1.2 ns), and the SPI registers' data into the clk domain then misses hold. Two delay cells
+# on the mux's test input delay the SPI tree in those modes only: func cuts that input.
+set mux u_spi_clock_mux.u_cell
+foreach mode {shift} {
+    use_mode $mode
+    if {[catch {get_property [get_pins {u_spi_regs.command\[0\]$_DFF_P_/CLK}] arrival_max_rise} arrival]} {
+        puts "eco: SPI register clock in $mode before: not read ($arrival)"
+    } else {
+        puts "eco: SPI register clock in $mode before: $arrival ns"
     }
-    # In shift and capture, clk reaches the SPI registers through the SPI test clock mux about 1.5 ns before the
-    # mean of the port registers (run 14 at sign-off: u_spi_regs.command[0] at 3.599 ns, mean 5.097 ns, against a
-    # port skew limit of 1.2 ns), and the SPI registers' data into the clk domain then misses hold. Two delay cells
-    # on the mux's test input delay the SPI tree in those modes only: func cuts that input.
-    set mux u_spi_clock_mux.u_cell
-    foreach mode {shift} {
-        use_mode $mode
-        if {[catch {get_property [get_pins {u_spi_regs.command\[0\]$_DFF_P_/CLK}] arrival_max_rise} arrival]} {
-            puts "eco: SPI register clock in $mode before: not read ($arrival)"
-        } else {
-            puts "eco: SPI register clock in $mode before: $arrival ns"
-        }
-    }
-    use_mode func
-    lassign [[$block findInst $mux] getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    for {set i 0} {$i < 2} {incr i} {
-        set input_net [get_nets -of_objects [get_pins $mux/A1]]
-        insert_buffer -net $input_net -load_pins [get_pins $mux/A1] -buffer_cell sg13g2_dlygate4sd3_1 \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name test_clock_delay -net_name test_clock_delay_net
-    }
-    foreach mode {shift} {
-        use_mode $mode
-        if {[catch {get_property [get_pins {u_spi_regs.command\[0\]$_DFF_P_/CLK}] arrival_max_rise} arrival]} {
-            puts "eco: SPI register clock in $mode after: not read ($arrival)"
-        } else {
-            puts "eco: SPI register clock in $mode after: $arrival ns"
-        }
-    }
-    use_mode func
 }
-
-# Round 4 strengthens the drivers of long nets that still break the slew limit or lie on failing paths at the
-# extracted parasitics. After round 3 of run 17, repair_design found 38 slew and 53 capacitance violations and
-# inserted no buffer: its own estimate of each such net, from placement, reads the detour round the macros short
-# (run 16 at sign-off: a sg13g2_nor2b_2 drove 480 fF with a 3.08 ns slew on the worst path).
-# Round 4 is not in the Makefile's chain: in run 18 it stopped at its first replace_cell with EST-0104 (inconsistent
-# parasitics state). The probe on run 16's database, which read the extracted parasitics without estimating placement
-# parasitics first, ran through; the cause has not been settled. ECO_ROUND=4 runs it by hand on 5_5_eco.odb.
-if {$round == 4} {
-    strengthen_long_nets 0.15 2.0 -0.1
-    stamp long_nets
+use_mode func
+lassign [[$block findInst $mux] getLocation] x y
+set dbu [$block getDbUnitsPerMicron]
+for {set i 0} {$i < 2} {incr i} {
+    set input_net [get_nets -of_objects [get_pins $mux/A1]]
+    insert_buffer -net $input_net -load_pins [get_pins $mux/A1] -buffer_cell sg13g2_dlygate4sd3_1 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name test_clock_delay -net_name test_clock_delay_net
 }
+foreach mode {shift} {
+    use_mode $mode
+    if {[catch {get_property [get_pins {u_spi_regs.command\[0\]$_DFF_P_/CLK}] arrival_max_rise} arrival]} {
+        puts "eco: SPI register clock in $mode after: not read ($arrival)"
+    } else {
+        puts "eco: SPI register clock in $mode after: $arrival ns"
+    }
+}
+use_mode func
 
 # repair at extracted parasitics
 # Nets that the resizer changes are estimated from placement, every other net keeps its extracted parasitics.
@@ -191,9 +160,9 @@ foreach mode $::modes {
 }
 use_mode func
 stamp repair_design
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp
 remove_rebuffer_chains
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp -skip_buffering
 stamp repair_setup
 # Run 15c left 47 slew and 29 capacitance violators after the setup repair; the design repair is made again before
 # the hold repair, with the test controls held per mode.

@@ -116,8 +116,12 @@ puts [format "floorplan: cells %.0f um2, free %.0f um2, utilization %.1f%%, chan
 # The pad ring is the seal ring offset, the bond pad and the pad cell deep. The core ring and the pad
 # connections take CORE_MARGIN inside it.
 set ring_depth [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + $::env(CORE_MARGIN)}]
-set die [expr {max($core_width, $core_height) + 2 * $ring_depth}]
-set die [expr {ceil($die / 10.0) * 10.0}]
+# The outline is fixed at RTL freeze, so the core must fit inside it.
+set die $::env(DIE_SIZE)
+if {max($core_width, $core_height) + 2 * $ring_depth > $die} {
+    error [format "floorplan: core %.2f x %.2f um and pad ring of %.2f um exceed the %.0f um die" \
+        $core_width $core_height $ring_depth $die]
+}
 set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die $die] \

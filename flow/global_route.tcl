@@ -55,8 +55,39 @@ pin_access
 global_route -congestion_report_file $::env(FLOW_WORK)/5_1_congestion.rpt -verbose
 puts "global_route: routed at [clock format [clock seconds] -format %T]"
 
-# Repair at global-route parasitics made no progress in 27 minutes of repair_design on run 13, so the repair on the
-# routes' parasitics is left to the ECO stage, which repairs at extracted parasitics in a few minutes.
+# repair at global-route parasitics
+# Run 13's repair_design made no progress here in 27 minutes, on nets that ran up to 3 mm round the macro rows. With
+# the bridge repeaters no net crosses the band unbuffered, and the repair runs on the routes' own lengths.
+proc stamp {step} {
+    puts "global_route: $step at [clock format [clock seconds] -format %T]"
+}
+proc route_repairs {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(FLOW_WORK)/5_1_congestion_repair.rpt
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_pins {pad_s_test_mode/p2c pad_s_scan_en/p2c}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_pins {pad_s_test_mode/p2c pad_s_scan_en/p2c}]
+route_repairs
+stamp "design repaired"
+estimate_parasitics -global_routing
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp
+route_repairs
+stamp "setup repaired"
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins pad_s_scan_en/p2c]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_pins pad_s_scan_en/p2c]
+route_repairs
+stamp "hold repaired"
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 30

@@ -2,6 +2,9 @@ read_db $::env(FLOW_WORK)/3_2_scan.odb
 source flow/corners.tcl
 source flow/rebuffer_chains.tcl
 read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+# scan links that the stitch added across the band
+source flow/bridge.tcl
 estimate_parasitics -placement
 
 # electrical
@@ -14,9 +17,10 @@ set_case_analysis 0 [get_pins {pad_s_test_mode/p2c pad_s_scan_en/p2c}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # timing at both corners
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+# Buffer removal stays off in every repair, so that the bridge repeaters keep the crossing nets short.
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp
 remove_rebuffer_chains
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_worst_slack -max
 report_worst_slack -min

@@ -157,6 +157,31 @@ set scan_in_pads {pad_s_scan_in0 pad_s_scan_in1 pad_e_scan_in2 pad_e_scan_in3}
 set scan_out_pads {pad_e_scan_out0 pad_e_scan_out1 pad_e_scan_out2 pad_e_scan_out3}
 set latches 0
 
+# the channels' east ends, where the output stages stand
+set stage_master [$db findMaster sg13g2_sdfrbpq_1]
+set low_master [$db findMaster sg13g2_tielo]
+set clk_net [[[$block findInst pad_s_clk] findITerm p2c] getNet]
+set core [$block getCoreArea]
+set margin [expr {round(($::env(MACRO_HALO) + 5) * $dbu)}]
+set stage_x [expr {[$core xMax] - $margin - [$stage_master getWidth]}]
+set macro_rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] == [$core xMax]} {
+        lappend macro_rows [list [$box yMin] [$box yMax]]
+    }
+}
+set channels {}
+set macro_rows [lsort -integer -index 0 $macro_rows]
+for {set index 0} {$index < [llength $macro_rows] - 1} {incr index} {
+    set low [expr {[lindex $macro_rows $index 1] + $margin}]
+    set high [expr {[lindex $macro_rows [expr {$index + 1}] 0] - $margin - [$stage_master getHeight]}]
+    if {$high > $low} {
+        lappend channels [list $low $high]
+    }
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lindex $chain_members $chain]
 
@@ -178,14 +203,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             if {!$previous_inverted && ($root ne $previous_root || $inverted)} {
                 set name "scan_lockup_${chain}_$latches"
                 set latch [odb::dbInst_create $block $latch_master $name]
-                lassign [$previous getLocation] x0 y0
                 lassign [$inst getLocation] x1 y1
-                $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+                $latch setLocation $x1 $y1
                 $latch setPlacementStatus PLACED
                 [$latch findITerm D] connect $source
                 [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
                 set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-                $tie setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+                $tie setLocation $x1 $y1
                 $tie setPlacementStatus PLACED
                 set tie_net [odb::dbNet_create $block "${name}_reset"]
                 [$tie findITerm L_HI] connect $tie_net
@@ -200,9 +224,41 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous $inst
     }
 
+    # output stage
+    # Each chain ends on a flip-flop of its own beside its east pad, on the clk tree ahead of the latency balance,
+    # so that scan_out is launched early and drives a short net into the pad. Its functional input is tied low,
+    # which holds scan_out low outside shift.
+    set pad [$block findInst [lindex $scan_out_pads $chain]]
+    lassign [$pad getLocation] pad_x pad_y
+    set stage [odb::dbInst_create $block $stage_master "scan_out_stage_$chain"]
+    set stage_y [lindex [lsort -integer -index 1 [lmap channel $channels {
+        lassign $channel low high
+        list $channel [expr {abs(min(max($pad_y, $low), $high) - $pad_y)}]
+    }]] 0 0]
+    lassign $stage_y low high
+    $stage setLocation $stage_x [expr {min(max($pad_y, $low), $high)}]
+    $stage setPlacementStatus PLACED
+    [$stage findITerm CLK] connect $clk_net
+    [$stage findITerm SCD] connect [[$previous findITerm Q] getNet]
+    [$stage findITerm SCE] connect [[$previous findITerm SCE] getNet]
+    set tie [odb::dbInst_create $block $tie_master "scan_out_stage_${chain}_tie"]
+    $tie setLocation $stage_x [expr {min(max($pad_y, $low), $high)}]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block "scan_out_stage_${chain}_reset"]
+    [$tie findITerm L_HI] connect $tie_net
+    [$stage findITerm RESET_B] connect $tie_net
+    set low_tie [odb::dbInst_create $block $low_master "scan_out_stage_${chain}_low"]
+    $low_tie setLocation $stage_x [expr {min(max($pad_y, $low), $high)}]
+    $low_tie setPlacementStatus PLACED
+    set low_net [odb::dbNet_create $block "scan_out_stage_${chain}_d"]
+    [$low_tie findITerm L_LO] connect $low_net
+    [$stage findITerm D] connect $low_net
+    [$stage findITerm Q] connect [odb::dbNet_create $block "scan_out_stage_${chain}_q"]
+    set previous $stage
+
     # scan output
-    # The output pad's tie cell gives way to the chain's last flip-flop.
-    set c2p [[$block findInst [lindex $scan_out_pads $chain]] findITerm c2p]
+    # The output pad's tie cell gives way to the chain's output stage.
+    set c2p [$pad findITerm c2p]
     set tie_net [$c2p getNet]
     $c2p disconnect
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
@@ -211,7 +267,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         odb::dbNet_destroy $tie_net
     }
     $c2p connect [[$previous findITerm Q] getNet]
-    puts "scan_stitch: chain $chain [llength $members] flip-flops, from [[lindex $members 0] getName] to [$previous getName]"
+    puts "scan_stitch: chain $chain [expr {[llength $members] + 1}] flip-flops, from [[lindex $members 0] getName] to [$previous getName]"
 }
 puts "scan_stitch: $total flip-flops in $chains chains, $latches lockup latches"
 
