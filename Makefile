@@ -184,7 +184,8 @@ clean-flow:
 # unit and project tests
 UNIT_TESTS = tests/unit/run_canceller.sh tests/unit/run_align_base.sh tests/unit/run_suppressor.sh tests/unit/run_tdmspi.sh tests/unit/run_seqtop.sh
 
-.PHONY: test unit bist-fault long xprop scan-selftest density-selftest ci ci-signoff
+.PHONY: test unit bist-fault long xprop scan-selftest density-selftest route-layers-selftest utilization-selftest
+.PHONY: macro-slack-selftest ci ci-signoff
 
 unit:
 	for script in $(UNIT_TESTS); do bash $$script || exit 1; done
@@ -207,7 +208,44 @@ density-selftest:
 		if python3 scripts/current_density.py $$case; then echo "current_density passed a bad input: $$case"; exit 1; fi; \
 	done
 
-test: unit bist-fault long xprop scan-selftest density-selftest
+# the kit's own LEFs, read where they are installed
+ROUTE_LAYERS_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
+
+route-layers-selftest:
+	ROUTE_LAYERS_DESIGN=tests/cases/route_layers/within_limit.def ROUTE_LAYERS_LEFS="$(ROUTE_LAYERS_LEFS)" \
+		$(OPENROAD) scripts/check_route_layers.tcl 2>&1 | grep "^check_route_layers: PASS"
+	for case in $(filter-out %/within_limit.def,$(wildcard tests/cases/route_layers/*.def)); do \
+		output=$$(ROUTE_LAYERS_DESIGN=$$case ROUTE_LAYERS_LEFS="$(ROUTE_LAYERS_LEFS)" \
+			$(OPENROAD) scripts/check_route_layers.tcl 2>&1); \
+		if [ $$? -eq 0 ] || ! grep "^check_route_layers: FAIL nets above" <<< "$$output"; then \
+			echo "check_route_layers did not fail a bad input: $$case"; exit 1; \
+		fi; \
+	done
+
+# a floorplan at the start and final layouts on either side of the bound, and a floorplan below the start
+UTILIZATION_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+UTILIZATION_CASES = tests/cases/utilization
+
+utilization-selftest:
+	FLOORPLAN_ODB=$(UTILIZATION_CASES)/floorplan.def UTILIZATION_ODB=$(UTILIZATION_CASES)/final_within_limit.def \
+		UTILIZATION_LEFS="$(UTILIZATION_LEFS)" UTILIZATION_MACROS=0 \
+		$(OPENROAD) scripts/check_utilization.tcl 2>&1 | grep "^check_utilization: PASS"
+	for pair in floorplan:final_over_limit floorplan_sparse:final_within_limit; do \
+		output=$$(FLOORPLAN_ODB=$(UTILIZATION_CASES)/$${pair%:*}.def UTILIZATION_ODB=$(UTILIZATION_CASES)/$${pair#*:}.def \
+			UTILIZATION_LEFS="$(UTILIZATION_LEFS)" UTILIZATION_MACROS=0 \
+			$(OPENROAD) scripts/check_utilization.tcl 2>&1); \
+		if [ $$? -eq 0 ] || ! grep "^check_utilization: FAIL" <<< "$$output"; then \
+			echo "check_utilization did not fail a bad input: $$pair"; exit 1; \
+		fi; \
+	done
+
+macro-slack-selftest:
+	bash tests/macro_slack/selftest.sh
+
+test: unit bist-fault long xprop scan-selftest density-selftest route-layers-selftest utilization-selftest \
+    macro-slack-selftest
 
 # continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
 ci-signoff:
@@ -221,28 +259,52 @@ MODE ?= func
 timing-placed: $(FLOW_WORK)/3_4_place.odb
 	MODE=$(MODE) $(OPENROAD) flow/sta_placed.tcl 2>&1 | tee $(STAGE_LOG)/timing_placed_$(MODE).log
 
-# functional paths into and out of the macros, at least 0.5 ns of setup slack at slow
-MACRO_SLACK_ODB ?= $(FLOW_WORK)/3_4_place.odb
-export MACRO_SLACK_ODB
-macro-slack: $(MACRO_SLACK_ODB)
+# functional paths into and out of the macros, at least 0.5 ns of setup slack at sign-off's slow corner, timed on a
+# sign-off run's database with its Liberty set and parasitics
+MACRO_SLACK_SIGNOFF ?= build/signoff/musselshell
+export MACRO_SLACK_SIGNOFF
+macro-slack:
+	mkdir -p $(STAGE_LOG)
 	MODE=$(MODE) $(OPENROAD) flow/macro_slack.tcl 2>&1 | tee $(STAGE_LOG)/macro_slack_$(MODE).log
 	grep -q "^macro_slack: PASS" $(STAGE_LOG)/macro_slack_$(MODE).log
 
 # sign-off: every result rebuilt from the committed files, the sign-off run recorded, and the project's own checks
 # on the final database
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks macro-slack
+
+SIGNOFF_OUT = build/signoff/musselshell
+OWN_CHECK_LOG = $(STAGE_LOG)/own_checks
+
+# A check passes when it exits with 0 and prints its pass line. Every check runs whatever the others gave, and its
+# verdict is collected for the summary.
+define own_check
+@echo "own check $(1)"
+@if ( $(2) ) 2>&1 | tee $(OWN_CHECK_LOG)/$(1).log && grep -q "$(3)" $(OWN_CHECK_LOG)/$(1).log; then \
+	echo "$(1): PASS" >> $(OWN_CHECK_LOG)/verdicts; \
+else \
+	echo "$(1): FAIL (log in $(OWN_CHECK_LOG)/$(1).log)" >> $(OWN_CHECK_LOG)/verdicts; \
+fi
+endef
 
 own-checks: $(FLOW_WORK)/6_final.gds
-	python3 scripts/check_scan_chains.py $(FLOW_WORK)/6_final.v
-	bash tests/scan_shift/run.sh $(FLOW_WORK)/6_final.v
-	MACRO_SLACK_ODB=$(FLOW_WORK)/6_final.odb MACRO_SLACK_SPEF=$(FLOW_WORK)/6_final.spef MODE=func \
-		$(OPENROAD) flow/macro_slack.tcl 2>&1 | tee $(STAGE_LOG)/macro_slack_final.log
-	grep -q "^macro_slack: PASS" $(STAGE_LOG)/macro_slack_final.log
-	UTILIZATION_ODB=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_utilization.tcl 2>&1 | tee $(STAGE_LOG)/utilization.log
-	bash scripts/idle_power.sh
-	python3 scripts/current_density.py build/signoff/musselshell
+	rm -rf $(OWN_CHECK_LOG)
+	mkdir -p $(OWN_CHECK_LOG)
+	$(call own_check,scan_chains,python3 scripts/check_scan_chains.py $(FLOW_WORK)/6_final.v,^scan chains: PASS)
+	$(call own_check,scan_shift,bash tests/scan_shift/run.sh $(FLOW_WORK)/6_final.v,^scan shift .*: PASS)
+	$(call own_check,macro_slack,MACRO_SLACK_SIGNOFF=$(SIGNOFF_OUT) MODE=func $(OPENROAD) flow/macro_slack.tcl,^macro_slack: PASS)
+	$(call own_check,utilization,UTILIZATION_ODB=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_utilization.tcl,^check_utilization: PASS)
+	$(call own_check,route_layers,ROUTE_LAYERS_DESIGN=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_route_layers.tcl,^check_route_layers: PASS)
+	$(call own_check,idle_power,bash scripts/idle_power.sh,^idle_power: PASS)
+	$(call own_check,current_density,python3 scripts/current_density.py $(SIGNOFF_OUT),^current_density: PASS)
+	@echo "own checks on $(FLOW_WORK)/6_final.odb:"
+	@cat $(OWN_CHECK_LOG)/verdicts
+	@! grep -q FAIL $(OWN_CHECK_LOG)/verdicts
 
+# The own checks run after sign-off whatever its verdict, and the target fails when either failed.
 signoff: views
-	signoff run signoff/musselshell.toml --record
-	$(MAKE) own-checks
-
+	mkdir -p $(STAGE_LOG)
+	status=0; \
+	signoff run signoff/musselshell.toml --record 2>&1 | tee $(STAGE_LOG)/signoff.log || status=1; \
+	$(MAKE) own-checks || status=1; \
+	echo "sign-off: $$(tail -n 1 $(STAGE_LOG)/signoff.log)"; \
+	exit $$status

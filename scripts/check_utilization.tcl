@@ -11,88 +11,182 @@ proc setting {name} {
     return $value
 }
 
-set odb_file [expr {[info exists ::env(UTILIZATION_ODB)] ? $::env(UTILIZATION_ODB) : "build/flow/6_final.odb"}]
-set margin [expr {[info exists ::env(UTILIZATION_MARGIN)] ? $::env(UTILIZATION_MARGIN) : 10.0}]
-set start [setting CORE_UTILIZATION]
-set halo [setting MACRO_HALO]
-
-if {![file exists $odb_file]} {
-    puts "check_utilization: FAIL $odb_file does not exist"
+proc fail {text} {
+    puts "check_utilization: FAIL $text"
     exit 1
 }
-read_db $odb_file
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# standard cells
-# Filler and decap cells are CORE SPACER in the kit's LEF and are left out. Tie, antenna and buffer cells count.
-set cell_area 0.0
-set cell_count 0
-set macros {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        lappend macros $inst
-        continue
+set floorplan_file [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "build/flow/2_3_pdn.odb"}]
+set final_file [expr {[info exists ::env(UTILIZATION_ODB)] ? $::env(UTILIZATION_ODB) : "build/flow/6_final.odb"}]
+set target [setting CORE_UTILIZATION]
+set tolerance [expr {[info exists ::env(UTILIZATION_TOLERANCE)] ? $::env(UTILIZATION_TOLERANCE) : 1.0}]
+set halo [setting MACRO_HALO]
+set macro_count [expr {[info exists ::env(UTILIZATION_MACROS)] ? $::env(UTILIZATION_MACROS) : 12}]
+
+# Clock trees and timing repair add 15 to 20% to the cell area on this kit, 8 to 10 points from a 52% start.
+# Growth beyond 10 points means that repair is covering a timing miss and the channels lose routing room.
+set margin [expr {[info exists ::env(UTILIZATION_MARGIN)] ? $::env(UTILIZATION_MARGIN) : 10.0}]
+set margin_reason "trees and repair add 15 to 20% of the cell area on this kit"
+
+# cell classes, by instance name and master
+# Fill and decap cells are CORE SPACER in the kit's LEF and are left out. Synthesized cells that repair resized
+# stay in "others", so the growth of that class is their sizing.
+set classes {clock delay hold repair antenna others}
+array set class_title {
+    clock "clock buffers" delay "delay cells" hold "hold buffers" repair "repair buffers"
+    antenna "antenna diodes" others "others"
+}
+proc class_of {name master} {
+    if {[string match sg13g2_antenna* $master]} {
+        return antenna
     }
-    if {![$master isCore] || [$master getType] eq "CORE_SPACER"} continue
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-    incr cell_count
+    if {[string match hold* $name]} {
+        return hold
+    }
+    if {[string match sg13g2_dly* $master]} {
+        return delay
+    }
+    if {[regexp {^(clkbuf|clkload|clock_)} $name]} {
+        return clock
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} $master] && ![regexp {^(_|u_)} $name]} {
+        return repair
+    }
+    return others
 }
 
-# macros with their halos, clipped to the core
-# Neighbouring halos overlap, so the union is measured on a grid of all box edges.
-set core [$block getCoreArea]
-set boxes {}
-set xs [list [$core xMin] [$core xMax]]
-set ys [list [$core yMin] [$core yMax]]
-set halo_dbu [expr {round($halo * $dbu)}]
-foreach macro $macros {
-    set box [$macro getBBox]
-    set x0 [expr {max([$core xMin], [$box xMin] - $halo_dbu)}]
-    set y0 [expr {max([$core yMin], [$box yMin] - $halo_dbu)}]
-    set x1 [expr {min([$core xMax], [$box xMax] + $halo_dbu)}]
-    set y1 [expr {min([$core yMax], [$box yMax] + $halo_dbu)}]
-    if {$x0 >= $x1 || $y0 >= $y1} continue
-    lappend boxes [list $x0 $y0 $x1 $y1]
-    lappend xs $x0 $x1
-    lappend ys $y0 $y1
-}
-set xs [lsort -integer -unique $xs]
-set ys [lsort -integer -unique $ys]
-set blocked 0.0
-for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    set xa [lindex $xs $i]
-    set xb [lindex $xs [expr {$i + 1}]]
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-        set ya [lindex $ys $j]
-        set yb [lindex $ys [expr {$j + 1}]]
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {$xa >= $x0 && $xb <= $x1 && $ya >= $y0 && $yb <= $y1} {
-                set blocked [expr {$blocked + double($xb - $xa) * ($yb - $ya) / ($dbu * $dbu)}]
-                break
+proc measure {file} {
+    global classes halo
+    set db [odb::dbDatabase_create]
+    if {[file extension $file] eq ".def"} {
+        if {![info exists ::env(UTILIZATION_LEFS)]} {
+            fail "a DEF needs its LEFs in UTILIZATION_LEFS"
+        }
+        foreach lef $::env(UTILIZATION_LEFS) {
+            odb::read_lef $db $lef
+        }
+        odb::read_def [$db getTech] $file
+    } else {
+        odb::read_db $db $file
+    }
+    set block [[$db getChip] getBlock]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach class $classes {
+        dict set result area $class 0.0
+        dict set result count $class 0
+    }
+
+    # standard cells
+    set macros {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lappend macros $inst
+            continue
+        }
+        if {![$master isCore] || [$master getType] eq "CORE_SPACER"} continue
+        set class [class_of [$inst getName] [$master getName]]
+        dict set result area $class [expr {[dict get $result area $class] + \
+            double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        dict set result count $class [expr {[dict get $result count $class] + 1}]
+    }
+
+    # macros with their halos, clipped to the core
+    # Neighbouring halos overlap, so the union is measured on a grid of all box edges.
+    set core [$block getCoreArea]
+    set boxes {}
+    set xs [list [$core xMin] [$core xMax]]
+    set ys [list [$core yMin] [$core yMax]]
+    set halo_dbu [expr {round($halo * $dbu)}]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set x0 [expr {max([$core xMin], [$box xMin] - $halo_dbu)}]
+        set y0 [expr {max([$core yMin], [$box yMin] - $halo_dbu)}]
+        set x1 [expr {min([$core xMax], [$box xMax] + $halo_dbu)}]
+        set y1 [expr {min([$core yMax], [$box yMax] + $halo_dbu)}]
+        if {$x0 >= $x1 || $y0 >= $y1} continue
+        lappend boxes [list $x0 $y0 $x1 $y1]
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set blocked 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set xa [lindex $xs $i]
+        set xb [lindex $xs [expr {$i + 1}]]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set ya [lindex $ys $j]
+            set yb [lindex $ys [expr {$j + 1}]]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$xa >= $x0 && $xb <= $x1 && $ya >= $y0 && $yb <= $y1} {
+                    set blocked [expr {$blocked + double($xb - $xa) * ($yb - $ya) / ($dbu * $dbu)}]
+                    break
+                }
             }
         }
     }
+    set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+    dict set result core $core_area
+    dict set result free [expr {$core_area - $blocked}]
+    dict set result macros [llength $macros]
+    dict set result outline [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    set cells 0.0
+    foreach class $classes {
+        set cells [expr {$cells + [dict get $result area $class]}]
+    }
+    dict set result cells $cells
+    odb::dbDatabase_destroy $db
+    return $result
 }
-set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-set free_area [expr {$core_area - $blocked}]
 
-# figure against the start
-set utilization [expr {100.0 * $cell_area / $free_area}]
-puts [format "core %.0f um2, %d macros with %.1f um halos %.0f um2, free %.0f um2" $core_area [llength $macros] \
-    $halo $blocked $free_area]
-puts [format "standard cells %d, %.0f um2" $cell_count $cell_area]
-puts [format "utilization %.1f%% of the free core, start %s%%, limit %.1f%%" $utilization $start \
-    [expr {$start + $margin}]]
-if {$cell_count == 0 || $free_area <= 0.0} {
-    puts "check_utilization: FAIL no standard cells or no free core area in $odb_file"
-    exit 1
+foreach {stage file} [list floorplan $floorplan_file final $final_file] {
+    if {![file exists $file]} {
+        fail "$file does not exist"
+    }
+    set figures($stage) [measure $file]
+    if {[dict get $figures($stage) cells] <= 0.0 || [dict get $figures($stage) free] <= 0.0} {
+        fail "no standard cells or no free core area in $file"
+    }
+    if {[dict get $figures($stage) macros] != $macro_count} {
+        fail "[dict get $figures($stage) macros] macros in $file, $macro_count expected"
+    }
 }
-if {$utilization > $start + $margin} {
-    puts [format "check_utilization: FAIL %.1f%% is more than %s points above the start of %s%%" $utilization \
-        $margin $start]
-    exit 1
+if {[dict get $figures(floorplan) outline] ne [dict get $figures(final) outline]} {
+    fail "the core of $final_file is not the outline of $floorplan_file"
+}
+
+# start on the fixed outline
+set free [dict get $figures(floorplan) free]
+set start [expr {100.0 * [dict get $figures(floorplan) cells] / $free}]
+puts [format "core %.0f um2, %d macros with %s um halos, free %.0f um2" [dict get $figures(floorplan) core] $macro_count \
+    $halo $free]
+puts [format "start %.1f%% of the free core (%s, %.0f um2 of cells), target %s%% within %s points" $start \
+    $floorplan_file [dict get $figures(floorplan) cells] $target $tolerance]
+
+# growth by class
+set final [expr {100.0 * [dict get $figures(final) cells] / [dict get $figures(final) free]}]
+puts [format "%-16s %8s %12s %8s %12s %8s" class cells "area um2" added "added um2" points]
+foreach class $classes {
+    set added [expr {[dict get $figures(final) area $class] - [dict get $figures(floorplan) area $class]}]
+    puts [format "%-16s %8d %12.0f %+8d %+12.0f %+8.2f" $class_title($class) [dict get $figures(final) count $class] \
+        [dict get $figures(final) area $class] \
+        [expr {[dict get $figures(final) count $class] - [dict get $figures(floorplan) count $class]}] $added \
+        [expr {100.0 * $added / $free}]]
+}
+puts [format "final %.1f%% of the free core (%s), %+.1f points on the start, bound %.1f%% (start + %s points: %s)" \
+    $final $final_file [expr {$final - $start}] [expr {$start + $margin}] $margin $margin_reason]
+
+# verdict
+set failures {}
+if {abs($start - $target) > $tolerance} {
+    lappend failures [format "start %.1f%% is not %s%% within %s points" $start $target $tolerance]
+}
+if {$final > $start + $margin} {
+    lappend failures [format "final %.1f%% is more than %s points above the start of %.1f%%" $final $margin $start]
+}
+if {[llength $failures] > 0} {
+    fail [join $failures ", and "]
 }
 puts "check_utilization: PASS"
