@@ -1,8 +1,9 @@
 # bridge repeaters
 # A net between channel N and channel S must pass the bridge, up to 800 um aside from the straight line that the
 # placement estimate takes across the macros, so the resizer sized such nets for a third to a half of their routed
-# capacitance. Each crossing net gets a repeater at the bridge mouth on its driver's side, one at the middle of the
-# bridge and one at the far mouth, which drives the far loads. Every segment then runs straight along its route.
+# capacitance. Each crossing net gets a repeater at the bridge mouth on its driver's side and one at the far mouth,
+# which drives the far loads, with the two straight above each other. Every segment then runs straight along its
+# route.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
@@ -101,10 +102,14 @@ foreach net [$block getNets] {
 }
 
 # repeaters
-set master [[ord::get_db] findMaster sg13g2_buf_4]
-set lanes 24
+# The pairs are spread evenly over the bridge's width, so that the crossing segments share its tracks evenly.
+set master [[ord::get_db] findMaster sg13g2_buf_8]
+set lanes 56
 set lane_pitch [expr {($bridge_high - $bridge_low - [$master getWidth]) / ($lanes - 1)}]
+# The mouth repeaters stand in ten rows up to 116 um deep into the channel, so that the crossing nets turn into the
+# channel over many tracks.
 set mouth_gap [expr {round(8 * $dbu)}]
+set mouth_step [expr {round(12 * $dbu)}]
 set count 0
 proc add_repeater {name x y input} {
     global block master
@@ -123,15 +128,15 @@ foreach item $crossing {
         incr count
     }
     set x [expr {$bridge_low + ($count % $lanes) * $lane_pitch}]
+    set depth [expr {$mouth_gap + ($count / $lanes) % 10 * $mouth_step}]
     if {$driver_north} {
-        set near_mouth [expr {$band_high + $mouth_gap}]
-        set far_mouth [expr {$band_low - $mouth_gap - [$master getHeight]}]
+        set near_mouth [expr {$band_high + $depth}]
+        set far_mouth [expr {$band_low - $depth - [$master getHeight]}]
     } else {
-        set near_mouth [expr {$band_low - $mouth_gap - [$master getHeight]}]
-        set far_mouth [expr {$band_high + $mouth_gap}]
+        set near_mouth [expr {$band_low - $depth - [$master getHeight]}]
+        set far_mouth [expr {$band_high + $depth}]
     }
     set segment [add_repeater bridge_${count}_near $x $near_mouth $net]
-    set segment [add_repeater bridge_${count}_middle $x $middle $segment]
     set segment [add_repeater bridge_${count}_far $x $far_mouth $segment]
     foreach iterm $far {
         $iterm disconnect
@@ -140,4 +145,4 @@ foreach item $crossing {
     incr count
     incr added
 }
-puts "bridge: $added crossing nets, [expr {3 * $added}] repeaters"
+puts "bridge: $added crossing nets, [expr {2 * $added}] repeaters"

@@ -66,6 +66,9 @@ proc blocked_area {core_width core_height} {
                 [expr {min($core_width, $x + $width + $halo)}] [expr {min($core_height, $y1)}]]
         }
     }
+    # the bridge between R3 and R2 holds no cell
+    lappend boxes [list [expr {$x_lo + $width_2p}] [expr {$channel + $height_2p}] $x_hi \
+        [expr {$middle + $macro_gap + $height_2p}]]
     set xs {}
     foreach box $boxes {
         lappend xs [lindex $box 0] [lindex $box 2]

@@ -70,4 +70,21 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
+# bridge
+# Between R3 and R2 the bridge carries every net between the channels and holds no cell, so that all its tracks
+# serve the crossing nets. Its rows are removed.
+set bridge_x0 [expr {round(([[[find_macro coef_b0_lo] getBBox] xMax]) + $halo * $dbu)}]
+set bridge_x1 [expr {round(([[[find_macro coef_b0_hi] getBBox] xMin]) - $halo * $dbu)}]
+set band_y0 [[[find_macro coef_b0_lo] getBBox] yMin]
+set band_y1 [[[find_macro coef_b3_lo] getBBox] yMax]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $bridge_x0 && [$box xMax] <= $bridge_x1 && [$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "macros: $removed bridge rows removed"
+
 write_db $::env(FLOW_WORK)/2_2_macros.odb
