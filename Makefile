@@ -26,7 +26,7 @@ FORCE:
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 STAGE_LOG = $(FLOW_WORK)/logs
 
-.PHONY: synth floorplan place cts route eco final views ci-flow congestion image check-floorplan check-placed clean-flow timing-placed
+.PHONY: synth floorplan place cts route eco final views check-views ci-flow congestion image check-floorplan check-placed clean-flow timing-placed
 
 # synthesis
 synth: $(FLOW_WORK)/1_synth.odb
@@ -132,7 +132,21 @@ views: $(FLOW_WORK)/6_final.gds
 		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(STAGE_LOG)/views_$$corner.log || exit 1; \
 	done
 	cp $(FLOW_WORK)/6_final.gds $(VIEW_DIR)/musselshell.gds
+	for mode in $(MODES); do cp constraints/musselshell_$$mode.sdc $(VIEW_DIR)/; done
 	ls -l $(VIEW_DIR)
+
+# every view read back, and the model's clock-to-out held to sign-off's port timing
+SIGNOFF_DIR ?= build/signoff/musselshell
+
+check-views:
+	mkdir -p $(STAGE_LOG)
+	$(PYTHON_EXE) scripts/check_views.py $(VIEW_DIR) $(SIGNOFF_DIR) 2>&1 | tee $(STAGE_LOG)/check_views.log
+	if $(PYTHON_EXE) scripts/check_views.py $(VIEW_DIR) tests/cases/views/signoff_mismatch \
+			--work $(VIEW_DIR)/check_mismatch > $(STAGE_LOG)/check_views_mismatch.log 2>&1; then \
+		echo "check_views passed a bad input: tests/cases/views/signoff_mismatch"; exit 1; \
+	fi
+	grep "^FAIL: .*clock-to-out of" $(STAGE_LOG)/check_views_mismatch.log \
+		|| { echo "check_views did not fail tests/cases/views/signoff_mismatch on clock-to-out"; exit 1; }
 
 # congestion, judged by global routing only
 congestion: $(FLOW_WORK)/congestion.rpt

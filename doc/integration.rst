@@ -1,28 +1,28 @@
 Musselshell-EC integration notes
 ================================
 
-Musselshell-EC is a 32-channel G.168 line echo canceller on one die with a 48-pad ring. It takes Rin and Sin from
-8.192 Mb/s TDM streams and returns Sout and a retimed Rout on the same kind of streams. It is configured over SPI and has
-no other host interface. The pads, their order and their supplies are given in the Musselshell-EC pad list, and the
-ports, registers and protocols in the Musselshell-EC interface document.
+Musselshell-EC is a 32-channel G.168 line echo canceller on one die with a 48-pad ring, for a 48-pin QFN. It takes Rin
+and Sin from 8.192 Mb/s TDM streams and returns Sout and a retimed Rout on the same kind of streams. It is configured
+over SPI and has no other host interface. The ports, registers and protocols are specified in the Musselshell-EC
+interface document, and the pads, their package pins and their supplies in the Musselshell-EC pad list.
 
-Hand-off views
---------------
+The design is not signed off. The figures below name the run that gave them, and the known limits are listed at the
+end.
 
-The hand-off consists of the views below, all taken from the routed design.
+Outline
+-------
 
-============== =====================================================================================
-view           content
-============== =====================================================================================
-GDS            full die with pad ring, seal ring and fill
-LEF            abstract of the die with its 48 pads
-Liberty        timing views at the slow, typical and fast corners
-netlist        Verilog netlist after routing, with scan
-SPEF           extracted parasitics for each corner
-SDC            constraints for the ``func``, ``bist`` and ``shift`` modes (capture mode planned)
-============== =====================================================================================
+============================== =====================================================================================
+item                           value
+============================== =====================================================================================
+die                            3,050 x 3,050 um, with seal ring and metal and active fill (runs 16 and 17)
+core                           2,320.32 x 2,268.00 um, 5.26 mm2 (run 16)
+pads                           48, twelve on each side, 80 x 180 um pad cells of the kit's 3.3 V I/O library
+bond pads                      70 x 70 um on TopMetal2, 191 um apart along each side, 70 um from the die edge
+metal layers                   signals on Metal2 to Metal5, the supply grid on TopMetal1 and TopMetal2
+============================== =====================================================================================
 
-Timing at the pads is given in the Musselshell-EC budgets, section Port budgets.
+The bond pad centres and the package pin of every pad are given in the pad list.
 
 Supplies
 --------
@@ -36,8 +36,9 @@ IOVDD       3.3 V        3.0 to 3.6 V     four, one on each side
 IOVSS       0 V                           four, one on each side
 =========== ============ ================ ============================================
 
-The ranges are those of the kit's timing corners. Every supply pad should be bonded, because the static IR-drop budget
-assumes that the core current enters through all eight VDD and eight VSS pads.
+The ranges are those of the kit's timing corners. IOVDD and IOVSS are the VDDIO and VSSIO of the requirements. Every
+supply pad should be bonded, because the static IR-drop figure assumes that the core current enters through all eight
+VDD and eight VSS pads.
 
 Clocks
 ------
@@ -50,7 +51,32 @@ clock pad        source on the board    requirement
 ``spi_sclk``     host                   20 MHz at most, SPI mode 0, low between transfers
 ================ ====================== ====================================================================
 
-The three clocks may be fully asynchronous to each other.
+The three clocks may be fully asynchronous to each other. Sign-off allows 0.3 ns of setup and 50 ps of hold
+uncertainty on every clock, with 5% on-chip variation.
+
+Port timing
+-----------
+
+Port timing is given at the package pins against the rising edge of the interface's clock at its pin, with every
+output driving 10 pF. The derivation of these budgets is in the Musselshell-EC budgets, section Port budgets.
+
+===================================== ============ ======================== ====================================
+ports                                 clock        inputs                   outputs
+===================================== ============ ======================== ====================================
+``tdm_fs``, ``tdm_rin``, ``tdm_sin``  ``tdm_clk``  valid 54.93 ns after the
+                                                   edge at most, held 2 ns
+``tdm_sout``, ``tdm_rout``            ``tdm_clk``                           valid 12 ns after the edge
+``spi_cs_n``, ``spi_mosi``            ``spi_sclk`` valid 22.5 ns after the
+                                                   edge at most, held 2 ns
+``spi_miso``                          ``spi_sclk``                          valid 12 ns after the falling edge
+``irq``, ``bist_fail``                ``clk``                               valid 12 ns after the edge
+``scan_in[3:0]``, ``scan_out[3:0]``   ``clk`` at   valid 18 ns after the    valid 12 ns after the edge
+in shift                              40 ns        edge at most, held 2 ns
+===================================== ============ ======================== ====================================
+
+``rst_n`` is asynchronous, and ``test_mode`` and ``scan_en`` are static in operation. In operation the scan inputs are
+held low, so their timing against ``clk`` at 104 MHz serves the static timing alone. The Liberty views give each port's
+setup, hold and clock-to-out at each corner, as the die was routed.
 
 Reset and first access
 ----------------------
@@ -60,9 +86,71 @@ Reset and first access
 effect within eight core cycles of its 24th ``spi_sclk`` edge.
 
 During reset ``tdm_sout`` and ``tdm_rout`` are in high impedance, because the TDM port is held in reset with the rest of
-the die, and ``spi_miso`` is in high impedance while ``spi_cs_n`` is high. ``irq`` and ``bist_fail`` are low after reset.
-The first frame pulse after reset starts reception, and the second hands the first whole frame to the core. Until the
-first processed frame is sent, the mapped slots carry the silence code of their law.
+the die. ``spi_miso`` is driven whenever ``spi_cs_n`` is low, also during reset, so the host should hold ``spi_cs_n``
+high until the first transfer. ``irq`` and ``bist_fail`` are low after reset. The first frame pulse after reset starts
+reception, and the second hands the first whole frame to the core. Until the first processed frame is sent, the mapped
+slots carry the silence code of their law.
+
+Two register bits reset parts of the die alone: ``CONTROL`` bit 0 holds the TDM port in reset, with ``tdm_sout`` and
+``tdm_rout`` in high impedance, and ``CONTROL`` bit 1 holds the core datapath in reset. Their effect is specified in the
+Musselshell-EC interface document, section Resets.
+
+Power and IR drop
+-----------------
+
+================================================= ============= ====================================================
+figure                                            value         run and source
+================================================= ============= ====================================================
+standard-cell power, full load, typical corner    17.553 mW     run 17, ``scripts/idle_power.sh`` on the bench's
+                                                                sustained workload
+standard-cell power, idle, typical corner         3.330 mW      run 17, every channel disabled and frames running
+idle against full load                            19.0%         run 17, limit 15%
+static IR drop, VDD, at the workload's power      0.23%         run 12, sign-off ``ir``
+static IR drop per rail                           within 3%     run 17, sign-off ``ir`` passes
+================================================= ============= ====================================================
+
+The power figures cover the standard cells alone. They come from the activity of the bench's workload and idle runs on
+the final netlist over four frames, with its extracted parasitics. The SRAM macros and the pad ring are not included, so
+the supply should be sized with margin over these figures.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database into ``build/views``. ``make check-views`` then reads each one
+back with another tool: the GDS with KLayout, and the LEF, the Liberty models, both netlists and the SPEF with OpenROAD.
+It compares each model's clock-to-out of ``tdm_sout``, ``tdm_rout`` and ``spi_miso`` at 10 pF with sign-off's port
+timing at the same corner, and fails when they differ by more than 0.5 ns after the model is scaled by the 5% late
+derate. ``make check-views`` needs a whole sign-off run in ``build/signoff/musselshell``.
+
+=============================== ======================================================================================
+file                            content
+=============================== ======================================================================================
+``musselshell.gds``             the whole die with pad ring, bond pads, seal ring and fill (the flow's final GDS)
+``musselshell.lef``             abstract of the die: outline, 24 signal pins and the four supply pins, one shape on each
+                                of the 48 bond pads, and a blockage over the whole die on every metal layer
+``musselshell_slow.lib``        timing model at 1.08 V and 125 C (kit corner slow), maximum wire capacitance
+``musselshell_typ.lib``         timing model at 1.2 V and 25 C (typical)
+``musselshell_fast.lib``        timing model at 1.32 V and -40 C (fast), minimum wire capacitance
+``musselshell.v``               routed gate netlist with scan, without supply pins
+``musselshell_pg.v``            the same netlist with the supply pins of every cell and pad
+``musselshell_slow.spef``       extracted parasitics, wire capacitance scaled by 1.12
+``musselshell_typ.spef``        extracted parasitics, nominal
+``musselshell_fast.spef``       extracted parasitics, wire capacitance scaled by 0.88
+``musselshell_func.sdc``        constraints of operation, as signed off
+``musselshell_bist.sdc``        constraints of a BIST run, as signed off
+``musselshell_shift.sdc``       constraints of scan shift at 25 MHz, as signed off
+``musselshell_capture.sdc``     constraints of the scan capture pulse, as signed off
+=============================== ======================================================================================
+
+Sign-off extracts with the flow platform's one rule file and scales the wire capacitance by corner. Each corner's SPEF
+is therefore the same extraction with its wire capacitance scaled as sign-off scales it, and the resistance is the same
+in all three.
+
+Each timing model is written in an OpenROAD session with only its own corner loaded, from the func constraints with the
+input driving cells left out and with the clock trees propagated. The model's clock-to-out counts from the clock pin, and
+its setup and hold are against the clock pin, so the next level must not add the die's clock latency again. Derates are
+left to the next level. The models describe operation (func) alone. The test modes are described by their SDC files and
+the test note.
 
 Test pins
 ---------
@@ -96,3 +184,21 @@ Rout always carries Rin, retimed to the Sout frame.
 ``irq`` is high while an enabled bit of ``IRQ_STATUS`` (0x04) is set, and each bit is cleared by writing 1 to it.
 ``FRAME_OVERRUN`` in ``STATUS`` means that a frame's processing did not end before the next frame arrived. It is not
 expected at 104 MHz, and it points to a clock or frame-pulse fault on the board.
+
+Known limits
+------------
+
+These hold for run 17, the last run with sign-off figures.
+
+* Setup at the slow corner misses by 1.74 ns in func and bist (40 endpoints, TNS -25.7 ns), on nets that cross the
+  macro rows. At 1.08 V and 125 C with 5% on-chip variation the core does not reach 104 MHz on those paths.
+* ``scan_out[1]`` misses its 12 ns budget by 0.59 ns at slow in every mode.
+* 50 pins exceed the slew limit and 29 the capacitance limit at slow, on long nets across the macro rows.
+* The three-state pads' board pins carry 10.24 pF (10 pF of board and 0.25 pF of the pad's own pin) against their
+  Liberty tables, which end at 10 pF.
+* The functional macro paths keep 0.297 ns of setup slack out of the macros and 0.679 ns into them, against 0.5 ns.
+  These figures were read with one wire scale at both corners, so they are optimistic at slow.
+* Idle standard-cell power is 19.0% of full load, against 15%.
+
+Hold is met in every mode and corner in run 17. DRC found no marker in run 16's GDS, and LVS found no difference in runs
+16 and 17.
