@@ -112,7 +112,8 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released through a reset synchroniser in the core and TDM domains. It must be
 low for at least 500 ns with ``clk`` and ``tdm_clk`` running. The first SPI transfer may start 100 ns after ``rst_n``
-rises. While ``rst_n`` is low, ``tdm_sout``, ``tdm_rout`` and ``spi_miso`` are in high impedance, ``irq`` and
-``bist_fail`` are low, and no SPI transfer is accepted. The TDM port and core datapath resets (``CONTROL`` bits 0 and 1) hold their logic in reset while set. After a TDM
-port reset the first frame pulse starts reception, and the second hands a whole received frame to the core. After a core
+rises. While ``rst_n`` is low, ``tdm_sout`` and ``tdm_rout`` are in high impedance, ``irq`` and ``bist_fail`` are
+low, and no SPI transfer is accepted. ``spi_miso`` follows ``spi_cs_n`` alone: it is driven low while ``spi_cs_n`` is
+low, in reset too, and is in high impedance while ``spi_cs_n`` is high. The TDM port and core datapath resets
+(``CONTROL`` bits 0 and 1) hold their logic in reset while set. After a TDM port reset the first frame pulse starts reception, and the second hands a whole received frame to the core. After a core
 datapath reset every channel is fresh.
