@@ -80,14 +80,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp
 route_repairs
 stamp "setup repaired"
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins pad_s_scan_en/p2c]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_pins pad_s_scan_en/p2c]
-route_repairs
-stamp "hold repaired"
+# Hold is left to the repair at extracted parasitics: here the resizer legalized the whole placement after each hold
+# buffer (run 19, 318 endpoints, about 8 s a buffer).
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 30
