@@ -130,6 +130,19 @@ the bridge for the gaps beside the west and east pads. The bridge is therefore 1
 (333 - 12) x 1.2 = 385 tracks, and the global route of run 08 shows no overflow in the bridge (11 overflows in all, at
 the west pad entry). The core and the die are 60 um wider for it.
 
+Between R3 and R2 the bridge holds no standard cell: its rows are removed once the macros stand (``flow/macros.tcl``),
+so that every track through it serves the nets that cross. In run 19's first attempt, a bridge filled with cells to
+55% overflowed the global route 23,246 times in the band, and the bridge without cells routed with no overflow.
+
+A crossing net runs up to 800 um aside to reach the bridge, while the placement estimate takes the straight line over
+the macros, so the resizer would size it for a third to a half of its routed capacitance. After the first global
+placement each net between the channels therefore gets a repeater at the bridge mouth on its driver's side and one at
+the far mouth, straight above each other, and the far repeater drives the far loads (``flow/bridge.tcl``). The pairs
+are spread over the bridge's width and over ten rows into each channel. A second global placement, with the repeaters
+held, draws the crossing logic towards the mouths, and cells keep the channel that the first placement gave them. Scan
+links that the stitch adds across the band get their pairs at the repair stage. Clock nets are left to the tree
+builder, and nets of more than 24 loads to the buffer trees of the design repair.
+
 Pin edges and logic placement
 -----------------------------
 

@@ -30,9 +30,15 @@ BIST                          ``ec_bist``               march test of all twelve
 ============================= ========================= ==========================================================
 
 ``LANES`` is a parameter of ``ec_canceller`` and ``musselshell`` (2 or 4). It is the only sizing parameter. The
-default is 2, the lane count that comes nearest the planned 32,000 cells (first synthesis: 40,550 cells at two lanes
-and 50,589 at four, with the hierarchy kept). At two lanes the lo and hi macros of a bank are read in turn, and the
-read and write-back buses carry 32 bits.
+default is 2, the lane count that comes nearest the planned size. At two lanes the lo and hi macros of a bank are read
+in turn, and the read and write-back buses carry 32 bits.
+
+The plan's size of about 32,000 cells is corrected at first synthesis to 40,550 cells at two lanes and 50,589 at four,
+with the hierarchy kept. The difference lies in the per-channel state that is held in flip-flops, each array with the
+multiplexer that selects a channel: the reference power and step of 32 channels (1,568 flip-flops), the TDM frame
+buffers (2,048), the double-talk state (640) and the slot map (256), 4,512 of the 8,330 flip-flops. Flat synthesis
+with scan flip-flops and tie cells split by load gives 54,052 logic cells after repair, buffers and tie cells aside
+(run 16, sign-off size).
 
 Frame schedule
 --------------
