@@ -67,8 +67,11 @@
       "+test=enable +case=partial +frames=16 +tdm_ns=30.5175",
       "+test=spi",
       "+test=resets +case=partial +frames=16 +seed=1 +tdm_ns=30.5175",
+      "+test=resets +case=partial +frames=16 +seed=2",
+      "+test=reset_cycles +case=partial +frames=16 +seed=3 +tdm_ns=30.5175",
       "+test=converge +case=converge +frames=160 +tdm_ns=30.5175",
-      "+test=overrun +case=workload +frames=40 +tdm_ns=30.5175"
+      "+test=overrun +case=workload +frames=40 +tdm_ns=30.5175",
+      "+test=test_mode +case=partial +frames=16 +tdm_ns=30.5175"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,12 +83,68 @@ moved behind logic, to avoid glitches on the reset.
 Clock gates
 -----------
 
-Every register group is behind an ``ec_clock_gate`` (``sg13g2_slgcp_1``) whose enable is high only while the group works.
-Its test enable is ``test_mode``, so every gate is open in scan.
+A trunk gate (``u_trunk_gate``, an ``ec_clock_gate`` on ``sg13g2_slgcp_1``) follows the ``clk`` pad, ahead of the whole
+core tree, and gives ``core_clk``. Only a small always-on group runs on the ungated ``clk``:
+
+=========================================================== ====== ===============================================
+flip-flops                                                  count  reason
+=========================================================== ====== ===============================================
+core and datapath reset synchronisers                       4      release the resets with the trunk closed
+``ec_sync`` of the TDM frame toggle (``u_frame_sync``)      2      sees a handed-over frame with the trunk closed
+``ec_sync`` of the SPI request toggle (``u_request_sync``)  2      sees an SPI access with the trunk closed
+trunk enable and its hang-over count                        3      the trunk gate's own enable
+=========================================================== ====== ===============================================
+
+Every other core flip-flop, and every group gate below, sits behind the trunk gate. The frame detector, the SPI
+acknowledge and the sequencer's frame state run on ``core_clk``. An event that arrives while the trunk is closed is held
+as a difference between an ungated synchroniser and the gated register that has seen it (``frame_toggle_seen``,
+``acknowledge``), so it stays pending until the trunk opens.
+
+The trunk enable is a flip-flop on ``clk``, set in each cycle in which one of these is true:
+
+============================================================ ========================================================
+term                                                         reason
+============================================================ ========================================================
+frame toggle moved but not yet seen, or detector not settled a frame start, and the three settle cycles after a core
+and no TDM soft reset held                                   or TDM reset
+SPI request pending (synchronised toggle differs from        register write, read value load, ``BIST_START``,
+``acknowledge``)                                             ``IRQ_STATUS`` clear
+sequencer busy: a frame taken or in processing, a frame      the sweep, the turns, the wait for the units to go idle,
+pending behind it, or ``bist_go``                            and the one-cycle start of the BIST engine
+BIST running, or its done pulse                              the march, and the done pulse that makes every channel
+                                                             fresh and sets ``IRQ_STATUS`` bit 0
+canceller or suppressor not idle                             drain, divide and write-back after the last turn
+============================================================ ========================================================
+
+A term that becomes true in cycle t opens the trunk for the edge at the end of cycle t + 1, so every term is raised
+one cycle ahead of the first edge that it needs. The sequencer's ``busy`` therefore includes the frame take, and
+``frame_start`` itself is a gated register. A pulse registered in a gated unit (``bist_request``, ``bist_go``, ``irq``)
+falls within the edges that its cause keeps open. After the last cycle with a term set, a hang-over keeps the trunk
+open for three more cycles as a margin for activity in a unit that its idle signal does not show. An SPI write takes
+effect within five core cycles of the 24th ``spi_sclk`` edge with the trunk closed, one more than with it open.
+
+Every reset is asynchronous and needs no clock edge. The enable flip-flop resets to 1, so the trunk runs during
+``rst_n`` and for the hang-over after its release. A held soft reset leaves the trunk closed: ``CONTROL`` bit 1 raises no
+term, and while ``CONTROL`` bit 0 is set the detector's settle term is masked, because the detector is held unsettled
+until the bit is cleared. The write that clears either bit keeps the trunk open for its own edges, and the detector then
+counts its settle cycles under its own term.
+
+For the clock tree, the trunk gate's output is a clock root. The always-on flip-flops are balanced to the latency of
+the gated registers, so the clock-gating setup check at the trunk gate, whose clock pin has almost no insertion delay,
+loses that latency from the period. The enable is therefore a flip-flop that drives the gate directly, placed beside
+it. The output registers of ``irq`` and ``bist_fail`` sit behind the trunk gate, so its delay lies in their 12 ns
+clock-to-out budget.
+
+Below the trunk, every register group is behind an ``ec_clock_gate`` whose enable is high only while the group works.
+Each SRAM wrapper has its own gate in front of the macro's clock pins, open in the cycles in which the macro is accessed
+(its functional or BIST memory enable), so a macro sees no edge in a cycle without an access. The test enable of every
+gate is ``test_mode``, so every gate is open in scan.
 
 ============================================= ================================================= =================
 register group                                gate open while                                   clocked in idle
 ============================================= ================================================= =================
+the whole core tree (trunk gate)              a frame, an SPI access, BIST, reset, hang-over    39 cycles a frame
+SRAM macros, one gate each                    the macro is accessed                             no
 tap lanes and their accumulators              a turn or its drain runs                          no
 bank capture, address and write registers     the bank is read or written                       no
 history aligner                               a pass runs                                       no
@@ -103,8 +159,6 @@ BIST engine                                   a run                             
 sequencer turn state                          the frame's processing                            32 cycles a frame
 ============================================= ================================================= =================
 
-Only the synchronisers, the frame detector, the sequencer's frame state and the gate enables themselves run ungated.
-
 Idle power
 ----------
 
@@ -112,19 +166,16 @@ With every channel disabled and frames running, standard-cell power must stay wi
 figure. The full-load figure is estimated at 20 to 25 mW, so the idle budget is 3.0 to 3.75 mW. At about 3 uW for each
 flip-flop clocked at 104 MHz, clock share included, the budget allows about 1,000 flip-flops clocked in every cycle.
 
-In idle a frame consists of the 32-cycle sweep, so the gated groups above open for well under 1% of the cycles (0.26%
-for the sequencer's run gate, the most active one). 112 of the 8,353 flip-flops of the first two-lane synthesis run on
-ungated clocks (``scripts/idle_flops.py``): 29 on ``clk``, 59 on ``tdm_clk`` and 24 on ``spi_sclk``. The TDM buffers are
-gated by groups of eight channels, so each received code clocks 128 flip-flops, about 8,192 flip-flop clocks a frame or
-less than one flip-flop clocked at 104 MHz.
+In idle a frame consists of the 32-cycle sweep. The TDM buffers are gated by groups of eight channels, so each received
+code clocks 128 flip-flops, about 8,192 flip-flop clocks a frame or less than one flip-flop clocked at 104 MHz.
 
-The flip-flops are therefore a small part of the idle figure. On run 12's final netlist the idle-power script gave
-3.59 mW idle against 17.38 mW at full load (20.6%), and the split by cell group shows that the core clock network
-ahead of the gates takes almost all of it:
+Before the trunk gate, the flip-flops were a small part of the idle figure. On run 12's final netlist the idle-power
+script gave 3.59 mW idle against 17.38 mW at full load (20.6%), and the split by cell group showed that the core clock
+network ahead of the group gates took almost all of it:
 
-===================================================== ======= ============ ============
-group                                                 cells   idle (uW)    full (uW)
-===================================================== ======= ============ ============
+======================================================= ======= ============ ============
+group                                                   cells   idle (uW)    full (uW)
+======================================================= ======= ============ ============
 ``clk`` trunk, leaf and register-tree buffers           58      1,758        1,758
 latency delay cells on ``clk``, with their drivers      241     1,398        1,398
 clock gates on ``clk``                                  47      75           110
@@ -133,11 +184,23 @@ clock gates on ``clk``                                  47      75           110
 flip-flops, every clock                                 8,338   172          4,980
 hold buffers                                            1,404   1            48
 other logic                                             63,000  65           1,040
-===================================================== ======= ============ ============
+======================================================= ======= ============ ============
 
-Of the delay cells, 109 sit ahead of gate clock inputs (0.56 mW), 67 ahead of the SRAM clock pins (0.35 mW) and 40 ahead
-of the ungated flip-flops (0.21 mW). The flow therefore moves delay cells from ahead of a gate to behind it as far as the
-gate's enable timing allows, and halves the trunk buffers (``flow/clock_balance.tcl``).
+Of the delay cells, 109 sat ahead of gate clock inputs (0.56 mW), 67 ahead of the SRAM clock pins (0.35 mW) and 40 ahead
+of the ungated flip-flops (0.21 mW). The trunk gate now puts the trunk, these delay cells and the group gates' clock
+inputs behind one enable. In simulations of the idle bench case (eight frames), on the RTL and on the synthesized
+netlist alike, the trunk is open for 44 of the 13,000 cycles of each frame (0.34%):
+
+======================================================================= ========
+trunk open for                                                          cycles
+======================================================================= ========
+frame toggle seen                                                       2
+sequencer: frame take, 32-cycle sweep, one cycle of close               34
+hang-over after the frame                                               3
+the SPI register access that the idle bench makes in each frame         5
+======================================================================= ========
+
+Only the always-on group, the trunk gate and the tree from the pad to them stay clocked in every cycle.
 
 Clock-domain crossings
 ----------------------

@@ -2,8 +2,10 @@ Musselshell-EC design review
 ============================
 
 The table keeps the faults found in the plan before design work, each with the concrete case that fails, the fix taken
-into the specification and the test or run that covers it. Findings R1 to R12 come from the first review of the plan and
-S1 to S6 from a second one. A test or run that does not exist yet is marked as planned.
+into the specification and the test or run that covers it. Findings R1 to R12 come from the first review of the plan,
+S1 to S6 from a second one, and T1 to T4 from the review of the trunk clock gate and the SRAM clock gates, which
+followed the idle-power figure of run 17 (19.0% of full load). A test or run that does not exist yet is marked as
+planned.
 
 .. list-table::
    :header-rows: 1
@@ -15,12 +17,13 @@ S1 to S6 from a second one. A test or run that does not exist yet is marked as p
      - fix, or reason for none
      - covered by
    * - R1
-     - The pass needs 513 codes but the history holds 512. The new code overwrote x(n-512) before it was read, so tap 511
-       was updated with an uncorrelated code and drifted.
+     - The pass needs 513 codes but the history holds 512. The new code overwrote x(n-512) before it was read, so tap
+       511 was updated with an uncorrelated code and drifted.
      - serious
      - x(n) is taken from the turn's Rin code, and the new code is written in the drain after the pass has read the old
        one. Each lane multiplies with the first code of its pair and updates with the second.
-     - ``tests/long`` (600 frames, echo taps 503 to 511 on channel 8, compared with the model), and the canceller's unit test (taps 500 to 511 updated 8,467 times)
+     - ``tests/long`` (600 frames, echo taps 503 to 511 on channel 8, compared with the model), and the canceller's unit
+       test (taps 500 to 511 updated 8,467 times)
    * - R2
      - The adapt decision switched once per turn, so words in flight at a turn boundary were written under the next
        channel's decision.
@@ -40,8 +43,9 @@ S1 to S6 from a second one. A test or run that does not exist yet is marked as p
      - serious
      - Every register group is behind a clock gate that opens only while it works, per-channel state by group of eight
        channels, TDM buffers by slot group.
-     - ``scripts/idle_flops.py`` at first synthesis (112 of 8,353 flip-flops on ungated clocks), planned: idle-power
-       script on the ``+test=idle`` activity
+     - ``scripts/idle_flops.py`` at first synthesis (112 of 8,353 flip-flops on ungated clocks), and
+       ``scripts/idle_power.sh`` on the ``+test=idle`` and ``+test=workload`` activity of the final netlist (run 17:
+       19.0%, above the limit, with most of the idle power in the clock network ahead of the gates)
    * - R5
      - A BIST start in the middle of a turn switched ``BIST_EN`` while the macros were accessed, and live channels then
        used march patterns as state.
@@ -56,7 +60,9 @@ S1 to S6 from a second one. A test or run that does not exist yet is marked as p
      - serious
      - A fresh flag per channel. The fresh turn writes zero coefficients and silence history, and the suppressor
        starts from initial state.
-     - ``tests/long`` (channel 21 re-enabled with another signal), planned: gate simulation from random memory contents
+     - ``tests/long`` (channel 21 re-enabled with another signal), and sign-off ``gatesim`` (every bench run on the
+       synthesised and final netlists from three random starts and from all ones, memories included, run 17: 18 of 18
+       items)
    * - R7
      - The SPI reset synchroniser ran on ``spi_sclk``, which stops between transfers, so the first transfer after reset
        lost two bits.
@@ -75,7 +81,8 @@ S1 to S6 from a second one. A test or run that does not exist yet is marked as p
      - minor
      - The frame detector loads the toggle without a start after a reset, and a TDM reset masks starts until the next
        frame pulse.
-     - ``+test=resets`` and ``+test=soft_resets`` in mid-traffic
+     - ``+test=resets`` and ``+test=soft_resets`` in mid-traffic, and ``+test=reset_cycles`` (TDM port reset in each
+       core cycle of a frame handover, with no frame overrun after it)
    * - R10
      - At silence the step divided by a power of zero, and the next small sample saturated tap 0.
      - minor
@@ -95,14 +102,16 @@ S1 to S6 from a second one. A test or run that does not exist yet is marked as p
      - A fresh channel whose adaptation is held off (power floor or gain word) never wrote its zero coefficients.
      - serious
      - ``B_WEN`` is adapt or fresh, and neither the power floor nor the gain word blocks the writes of a fresh turn.
-     - the canceller's unit test (fresh turns below the power floor), planned: gate simulation from random memory
-       contents
+     - the canceller's unit test (fresh turns below the power floor), and sign-off ``gatesim`` (every bench run on the
+       synthesised and final netlists from three random starts and from all ones, memories included, run 17: 18 of 18
+       items)
    * - S2
      - The fresh flag could clear before the suppressor's state was initialised, so the next frame read random words.
      - serious
      - The fresh frame writes initial values over all of the channel's ``ana`` and ``syn`` words.
-     - the suppressor's unit test (fresh channels, also with a block in the fresh frame), planned: gate simulation from
-       random memory contents
+     - the suppressor's unit test (fresh channels, also with a block in the fresh frame), and sign-off ``gatesim``
+       (every bench run on the synthesised and final netlists from three random starts and from all ones, memories
+       included, run 17: 18 of 18 items)
    * - S3
      - An echo path change looks like double talk to the gains and could stop adaptation for good.
      - serious
@@ -124,4 +133,31 @@ S1 to S6 from a second one. A test or run that does not exist yet is marked as p
      - Sout, Rout and MISO drove shared lines at all times and would contend with other devices.
      - serious
      - Three-state pads, driven only in mapped slots and while ``spi_cs_n`` is low.
-     - every bench run checks high impedance outside mapped slots, and ``+test=spi`` checks MISO while ``spi_cs_n`` is high
+     - every bench run checks high impedance outside mapped slots, and ``+test=spi`` checks MISO while ``spi_cs_n`` is
+       high
+   * - T1
+     - Under the trunk gate, the latency balance found the gate ahead of every leaf, so the registers straight under it
+       formed no group of their own, and their delay cells would have gone ahead of the trunk gate and moved all
+       8,300 sinks (about 3.6 ns of skew).
+     - serious
+     - The trunk gate's output counts as a clock root in ``flow/clock_balance.tcl``: no delay goes ahead of it, and the
+       registers under it are balanced as ungated leaves.
+     - planned: the clock tree stage of the first run on the gated RTL
+   * - T2
+     - Leaving the always-on flip-flops unbalanced, as first proposed, moved the lost latency onto the wake path and
+       onto the hold of ``request_sync`` and ``frame_toggle_sync`` into gated registers (about -3 ns).
+     - serious
+     - The always-on flip-flops are balanced to the gated registers' latency, as every ungated leaf is.
+     - planned: sign-off ``slack`` on the first routed database with the gated RTL
+   * - T3
+     - ``irq`` and ``bist_fail`` carry the trunk gate's delay in their 12 ns clock-to-out budget (0.150 ns of slack on
+       ``bist_fail`` before the change).
+     - minor
+     - None in the RTL: the budget is judged at sign-off.
+     - planned: sign-off ``slack``, output setup in func and bist
+   * - T4
+     - A held soft reset kept the trunk open in every cycle (``settle`` cleared at every edge, and the datapath reset
+       term).
+     - minor
+     - The settle term is masked while ``CONTROL`` bit 0 is set, and the datapath reset no longer wakes the trunk.
+     - ``+test=spi`` (gated edges 98,349 before the fix, 4,498 after) and ``+test=resets``

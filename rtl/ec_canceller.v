@@ -307,6 +307,7 @@ module ec_canceller #(
     // coefficient macros
     ec_sram_2p1024x32 coef_b0_lo (
         .clk       (clk),
+        .test_mode (test_mode),
         .a_men     (read_men[0]),
         .a_addr    (read_addr[9:0]),
         .a_dout    (coef_dout[31:0]),
@@ -324,6 +325,7 @@ module ec_canceller #(
 
     ec_sram_2p1024x32 coef_b0_hi (
         .clk       (clk),
+        .test_mode (test_mode),
         .a_men     (read_men[1]),
         .a_addr    (read_addr[9:0]),
         .a_dout    (coef_dout[63:32]),
@@ -341,6 +343,7 @@ module ec_canceller #(
 
     ec_sram_2p1024x32 coef_b1_lo (
         .clk       (clk),
+        .test_mode (test_mode),
         .a_men     (read_men[2]),
         .a_addr    (read_addr[9:0]),
         .a_dout    (coef_dout[95:64]),
@@ -358,6 +361,7 @@ module ec_canceller #(
 
     ec_sram_2p1024x32 coef_b1_hi (
         .clk       (clk),
+        .test_mode (test_mode),
         .a_men     (read_men[3]),
         .a_addr    (read_addr[9:0]),
         .a_dout    (coef_dout[127:96]),
@@ -375,6 +379,7 @@ module ec_canceller #(
 
     ec_sram_2p1024x32 coef_b2_lo (
         .clk       (clk),
+        .test_mode (test_mode),
         .a_men     (read_men[4]),
         .a_addr    (read_addr[19:10]),
         .a_dout    (coef_dout[159:128]),
@@ -392,6 +397,7 @@ module ec_canceller #(
 
     ec_sram_2p1024x32 coef_b2_hi (
         .clk       (clk),
+        .test_mode (test_mode),
         .a_men     (read_men[5]),
         .a_addr    (read_addr[19:10]),
         .a_dout    (coef_dout[191:160]),
@@ -409,6 +415,7 @@ module ec_canceller #(
 
     ec_sram_2p1024x32 coef_b3_lo (
         .clk       (clk),
+        .test_mode (test_mode),
         .a_men     (read_men[6]),
         .a_addr    (read_addr[19:10]),
         .a_dout    (coef_dout[223:192]),
@@ -426,6 +433,7 @@ module ec_canceller #(
 
     ec_sram_2p1024x32 coef_b3_hi (
         .clk       (clk),
+        .test_mode (test_mode),
         .a_men     (read_men[7]),
         .a_addr    (read_addr[19:10]),
         .a_dout    (coef_dout[255:224]),
@@ -553,6 +561,7 @@ module ec_canceller #(
 
     ec_sram_1p1024x64 hist0 (
         .clk       (clk),
+        .test_mode (test_mode),
         .men       (hist_men[0]),
         .wen       (hist_wen),
         .ren       (hist_ren),
@@ -570,6 +579,7 @@ module ec_canceller #(
 
     ec_sram_1p1024x64 hist1 (
         .clk       (clk),
+        .test_mode (test_mode),
         .men       (hist_men[1]),
         .wen       (hist_wen),
         .ren       (hist_ren),

@@ -68,7 +68,8 @@ module ec_dt_seq #(
     input  wire        bist_done,
 
     output reg         frame_overrun,
-    output reg  [15:0] frame_cycles
+    output reg  [15:0] frame_cycles,
+    output wire        busy
 );
 
     localparam integer TURN_WAIT = 512 / LANES + 7;
@@ -141,6 +142,9 @@ module ec_dt_seq #(
     wire        frame_clk;
     wire        run_enable = (state != IDLE) | take;
     wire        frame_enable = take | finish | bist_done;
+
+    // keeps the trunk clock open, one cycle ahead of every edge that the frame state needs
+    assign busy = run_enable | pending_frame | bist_go;
 
     ec_clock_gate u_run_gate (
         .clk         (clk),

@@ -5,6 +5,7 @@ module ec_spi_regs (
     output wire         spi_miso,
     output wire         spi_miso_en,
     input  wire         clk,
+    input  wire         core_clk,
     input  wire         rst_n,
     input  wire         test_mode,
     output wire [31:0]  ch_enable,
@@ -31,7 +32,8 @@ module ec_spi_regs (
     input  wire         bist_pending,
     input  wire         frame_overrun,
     input  wire [15:0]  frame_cycles,
-    output reg          irq
+    output reg          irq,
+    output wire         request_pending
 );
 
     localparam [6:0] ADDR_ID           = 7'h00;
@@ -149,6 +151,9 @@ module ec_spi_regs (
     // The command and write data are held in the spi domain until the next
     // transfer, at least 450 ns later, and are sampled only when the
     // synchronised request has moved.
+    // The synchroniser runs on the ungated clock and the acknowledge on the
+    // trunk clock, so a request that arrives while the trunk is off stays
+    // pending and opens it.
     wire       request_sync;
     wire       access;
     wire       register_read;
@@ -163,17 +168,18 @@ module ec_spi_regs (
         .q     (request_sync)
     );
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n)
             acknowledge <= 1'b0;
         else
             acknowledge <= request_sync;
     end
 
-    assign access         = request_sync ^ acknowledge;
-    assign register_read  = access & command[7];
-    assign register_write = access & ~command[7];
-    assign address        = command[6:0];
+    assign access          = request_sync ^ acknowledge;
+    assign request_pending = access;
+    assign register_read   = access & command[7];
+    assign register_write  = access & ~command[7];
+    assign address         = command[6:0];
 
     // register values
     wire [3:0]  control;
@@ -191,7 +197,7 @@ module ec_spi_regs (
     assign irq_clear  = register_write & (address == ADDR_IRQ_STATUS);
     assign bist_start = register_write & (address == ADDR_BIST_START) & write_hold[0];
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             irq_status     <= 2'b00;
             bist_done_seen <= 1'b0;
@@ -212,7 +218,7 @@ module ec_spi_regs (
     wire register_gclk;
 
     ec_clock_gate u_register_gate (
-        .clk         (clk),
+        .clk         (core_clk),
         .enable      (register_write),
         .test_enable (test_mode),
         .gclk        (register_gclk)
@@ -408,7 +414,7 @@ module ec_spi_regs (
     end
 
     ec_clock_gate u_read_gate (
-        .clk         (clk),
+        .clk         (core_clk),
         .enable      (register_read),
         .test_enable (test_mode),
         .gclk        (read_gclk)

@@ -1,5 +1,6 @@
 module ec_sram_1p1024x64 (
     input  wire        clk,
+    input  wire        test_mode,
     input  wire        men,
     input  wire        wen,
     input  wire        ren,
@@ -15,8 +16,18 @@ module ec_sram_1p1024x64 (
     input  wire [63:0] bist_din
 );
 
+    // clock only the cycles that access the macro, in operation or in the march
+    wire macro_clk;
+
+    ec_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (men | bist_men),
+        .test_enable (test_mode),
+        .gclk        (macro_clk)
+    );
+
     RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
-        .A_CLK       (clk),
+        .A_CLK       (macro_clk),
         .A_MEN       (men),
         .A_WEN       (wen),
         .A_REN       (ren),
@@ -25,7 +36,7 @@ module ec_sram_1p1024x64 (
         .A_DLY       (1'b1),
         .A_DOUT      (dout),
         .A_BM        (bm),
-        .A_BIST_CLK  (clk),
+        .A_BIST_CLK  (macro_clk),
         .A_BIST_EN   (bist_en),
         .A_BIST_MEN  (bist_men),
         .A_BIST_WEN  (bist_wen),

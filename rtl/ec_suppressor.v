@@ -413,6 +413,7 @@ module ec_suppressor (
 
     ec_sram_1p1024x64 ana (
         .clk       (clk),
+        .test_mode (test_mode),
         .men       (ana_men),
         .wen       (write_go),
         .ren       (ana_engine_read),
@@ -430,6 +431,7 @@ module ec_suppressor (
 
     ec_sram_1p1024x64 syn (
         .clk       (clk),
+        .test_mode (test_mode),
         .men       (syn_men),
         .wen       (syn_wen),
         .ren       (syn_ren),

@@ -13,7 +13,9 @@ module ec_tdm_port (
     input  wire [255:0] slot_map,
     input  wire [31:0]  law,
     input  wire         clk,
+    input  wire         core_clk,
     input  wire         core_rst_n,
+    output wire         frame_wake,
     output reg          frame_start,
     input  wire [4:0]   rd_channel,
     output wire [7:0]   rd_rin,
@@ -180,6 +182,10 @@ module ec_tdm_port (
     // The detector only loads the synchronised toggle for three cycles after
     // either side's reset, which covers the two synchroniser stages, so a
     // toggle that a reset cleared never raises frame_start.
+    // Only the synchroniser runs on the ungated clock. The detector runs on
+    // the trunk clock, and a moved toggle or an unsettled detector keeps the
+    // trunk open, so no frame is lost while the trunk is off. A held soft
+    // reset does not, since settle stays cleared until its release.
     wire       frame_toggle_sync;
     wire       frame_toggle_moved;
     reg        frame_toggle_seen;
@@ -194,8 +200,9 @@ module ec_tdm_port (
     );
 
     assign frame_toggle_moved = (settle == 2'd3) & (frame_toggle_sync != frame_toggle_seen);
+    assign frame_wake         = ((settle != 2'd3) & ~soft_reset) | (frame_toggle_sync != frame_toggle_seen);
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             frame_toggle_seen <= 1'b0;
             settle            <= 2'd0;
@@ -240,7 +247,7 @@ module ec_tdm_port (
 
     assign sweep_begins = rout_we & (wr_channel == 5'd0);
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             frame_taken    <= 1'b0;
             frame_complete <= 1'b0;
@@ -280,7 +287,7 @@ module ec_tdm_port (
             assign group_write = (sout_we | rout_we) & ~frame_complete & (write_entry[5:3] == GROUP);
 
             ec_clock_gate u_gate (
-                .clk         (clk),
+                .clk         (core_clk),
                 .enable      (group_write),
                 .test_enable (test_mode),
                 .gclk        (gclk)

@@ -271,6 +271,48 @@ module musselshell #(
         .rst_n_out (datapath_rst_n)
     );
 
+    // trunk clock gate
+    // Only the reset synchronisers, the frame and SPI request synchronisers and the enable below run on clk_pad.
+    // Each wake term is a level that a gated register holds, so an event that arrives while the trunk is off stays
+    // pending. A term true in one cycle opens the edge at the end of the next, so every unit raises its term one
+    // cycle ahead of the edges that it needs. The hang-over is a margin for activity that no idle signal shows.
+    localparam [1:0] HANG = 2'd3;
+
+    wire        core_clk;
+    wire        frame_wake;
+    wire        request_pending;
+    wire        sequencer_busy;
+    wire        can_idle;
+    wire        sup_idle;
+    wire        bist_busy;
+    wire        bist_done;
+    wire        trunk_wake;
+    reg  [1:0]  hang;
+    reg         trunk_enable;
+
+    // the resets are asynchronous and need no edge, so a held soft reset leaves the trunk closed
+    assign trunk_wake = frame_wake | request_pending | sequencer_busy | bist_busy | bist_done | ~can_idle | ~sup_idle;
+
+    always @(posedge clk_pad or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            hang <= HANG;
+            trunk_enable <= 1'b1;
+        end else begin
+            if (trunk_wake)
+                hang <= HANG;
+            else if (hang != 2'd0)
+                hang <= hang - 2'd1;
+            trunk_enable <= trunk_wake | (hang != 2'd0);
+        end
+    end
+
+    ec_clock_gate u_trunk_gate (
+        .clk         (clk_pad),
+        .enable      (trunk_enable),
+        .test_enable (test_mode_pad),
+        .gclk        (core_clk)
+    );
+
     // test clocks
     wire        tdm_clk_core;
     wire        spi_sclk_core;
@@ -308,8 +350,6 @@ module musselshell #(
 
     // status
     wire         bist_go;
-    wire         bist_busy;
-    wire         bist_done;
     wire [11:0]  bist_map;
     wire         bist_pending;
     wire         frame_overrun;
@@ -322,6 +362,7 @@ module musselshell #(
         .spi_miso        (spi_miso_core),
         .spi_miso_en     (spi_miso_en),
         .clk             (clk_pad),
+        .core_clk        (core_clk),
         .rst_n           (core_rst_n),
         .test_mode       (test_mode_pad),
         .ch_enable       (ch_enable),
@@ -348,7 +389,8 @@ module musselshell #(
         .bist_pending    (bist_pending),
         .frame_overrun   (frame_overrun),
         .frame_cycles    (frame_cycles),
-        .irq             (irq_core)
+        .irq             (irq_core),
+        .request_pending (request_pending)
     );
 
     // tdm port
@@ -378,7 +420,9 @@ module musselshell #(
         .slot_map    (slot_map),
         .law         (law),
         .clk         (clk_pad),
+        .core_clk    (core_clk),
         .core_rst_n  (core_rst_n),
+        .frame_wake  (frame_wake),
         .frame_start (frame_start),
         .rd_channel  (rd_channel),
         .rd_rin      (rd_rin),
@@ -405,7 +449,6 @@ module musselshell #(
     wire         adapt_valid;
     wire         adapt;
     wire [31:0]  p_active;
-    wire         can_idle;
     wire         dt_read;
     wire [4:0]   dt_channel;
     wire [63:0]  dt_gain;
@@ -417,12 +460,11 @@ module musselshell #(
     wire         out_valid;
     wire [4:0]   out_channel;
     wire [15:0]  out_sample;
-    wire         sup_idle;
 
     ec_dt_seq #(
         .LANES (LANES)
     ) u_dt_seq (
-        .clk              (clk_pad),
+        .clk              (core_clk),
         .rst_n            (datapath_rst_n),
         .test_mode        (test_mode_pad),
         .frame_start      (frame_start),
@@ -480,7 +522,8 @@ module musselshell #(
         .bist_busy        (bist_busy),
         .bist_done        (bist_done),
         .frame_overrun    (frame_overrun),
-        .frame_cycles     (frame_cycles)
+        .frame_cycles     (frame_cycles),
+        .busy             (sequencer_busy)
     );
 
     // bist buses
@@ -515,7 +558,7 @@ module musselshell #(
     ec_canceller #(
         .LANES (LANES)
     ) u_canceller (
-        .clk             (clk_pad),
+        .clk             (core_clk),
         .rst_n           (datapath_rst_n),
         .test_mode       (test_mode_pad),
         .turn_start      (turn_start),
@@ -560,7 +603,7 @@ module musselshell #(
 
     // suppressor
     ec_suppressor u_suppressor (
-        .clk             (clk_pad),
+        .clk             (core_clk),
         .rst_n           (datapath_rst_n),
         .test_mode       (test_mode_pad),
         .res_valid       (res_valid),
@@ -595,7 +638,7 @@ module musselshell #(
 
     // bist engine
     ec_bist u_bist (
-        .clk            (clk_pad),
+        .clk            (core_clk),
         .rst_n          (datapath_rst_n),
         .test_mode      (test_mode_pad),
         .bist_go        (bist_go),

@@ -37,6 +37,9 @@ module musselshell_tb;
     localparam integer SEND_BIT = 1020;
     localparam integer CROSSING_CYCLES = 4;
 
+    // channels processed in test mode
+    localparam [31:0] TEST_MODE_CHANNELS = 32'h0000_0008;
+
     // frames cut or skipped by a core datapath reset
     localparam integer WRITE_CYCLES = 8;
     localparam integer FIRST_TURN = 34;
@@ -45,7 +48,7 @@ module musselshell_tb;
     // pins
     reg        clk = 1'b0;
     reg        rst_n = 1'b1;
-    reg        tdm_clk = 1'b0;
+    reg        line_clk = 1'b0;
     reg        tdm_fs = 1'b0;
     reg        tdm_rin = 1'b0;
     reg        tdm_sin = 1'b0;
@@ -58,6 +61,11 @@ module musselshell_tb;
     wire       irq;
     wire       bist_fail;
     wire [3:0] scan_out;
+    reg        test_mode = 1'b0;
+    reg        scan_en = 1'b0;
+
+    // in test mode the TDM port runs on clk, and tdm_clk is held low as in scan
+    wire       tdm_clk = line_clk & ~test_mode;
 
     // weak pulls, switched by the probes to tell high impedance from a driven level
     reg        pull_sout = 1'b0;
@@ -83,8 +91,8 @@ module musselshell_tb;
         .bist_fail (bist_fail),
         .clk       (clk),
         .rst_n     (rst_n),
-        .test_mode (1'b0),
-        .scan_en   (1'b0),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .scan_in   (4'b0000),
         .scan_out  (scan_out)
     );
@@ -163,12 +171,26 @@ module musselshell_tb;
         end
     end
 
+    // The line follows clk 1 ns behind it while line_on_clk is set, so that the bit periods that the bench
+    // drives stay those of the TDM port when test_mode moves the port to clk.
+    reg line_on_clk = 1'b0;
+
     initial begin : line_clock
         integer n;
+        real    origin;
         n = 0;
+        origin = 0.0;
         forever begin
-            #(tdm_phase + n * tdm_ns - $realtime) tdm_clk = 1'b1;
-            #(tdm_phase + (n + 0.5) * tdm_ns - $realtime) tdm_clk = 1'b0;
+            if (line_on_clk) begin
+                @(posedge clk);
+                #1.0 line_clk = 1'b1;
+                @(negedge clk);
+                #1.0 line_clk = 1'b0;
+                origin = $realtime - tdm_phase - (n + 0.5) * tdm_ns;
+            end else begin
+                #(origin + tdm_phase + n * tdm_ns - $realtime) line_clk = 1'b1;
+                #(origin + tdm_phase + (n + 0.5) * tdm_ns - $realtime) line_clk = 1'b0;
+            end
             n = n + 1;
         end
     end
@@ -435,7 +457,7 @@ module musselshell_tb;
     reg [7:0]  slot_rout_code;
     reg        slot_clean;
 
-    always @(negedge tdm_clk) begin : line
+    always @(negedge line_clk) begin : line
         integer    slot;
         integer    position;
         integer    channel;
@@ -567,7 +589,7 @@ module musselshell_tb;
     // line position helpers
     task automatic wait_position(input integer t, input integer b);
         while (frame_now < t || (frame_now == t && bit_now < b)) begin
-            @(negedge tdm_clk);
+            @(negedge line_clk);
             #1;
         end
     endtask
@@ -777,6 +799,7 @@ module musselshell_tb;
         integer    bist_frame;
         integer    i;
         integer    set_size;
+        integer    b;
         reg [31:0] configured;
         reg [31:0] first_set;
         reg [31:0] second_set;
@@ -791,6 +814,13 @@ module musselshell_tb;
 
         check_core_reset = 1'b1;
         start_case();
+
+        // a test mode frame lasts 1,024 clk cycles, which leaves time for one turn without a suppressor block,
+        // so every other channel carries Sin
+        if (test_name == "test_mode") begin
+            mark_channels(first_pulse + 2, enable_bits & ~TEST_MODE_CHANNELS, 1'b1, 1'b0);
+            write_enables(enable_bits & TEST_MODE_CHANNELS);
+        end
         configured = enable_bits;
         set_size = $countones(configured) / 4;
         first_set = random_channels(set_size, ~configured);
@@ -850,6 +880,22 @@ module musselshell_tb;
                 end
             end
 
+            // Test mode with scan_en low from frame 4 to frame 10, set and cleared in mid-frame while both clocks
+            // are low. The channel's suppressor block falls in frames 3 and 11, outside the 1,024-cycle frames.
+            if (test_name == "test_mode" && f == 4) begin
+                b = random_range(100, 900);
+                wait_position(first_pulse + f, b);
+                line_on_clk = 1'b1;
+                wait_position(first_pulse + f, b + 4);
+                test_mode = 1'b1;
+            end
+            if (test_name == "test_mode" && f == 10) begin
+                b = random_range(100, 900);
+                wait_position(first_pulse + f, b);
+                test_mode = 1'b0;
+                line_on_clk = 1'b0;
+            end
+
             // sout carries sin when idle
             if (test_name == "idle" && f == 1)
                 mark_channels(first_pulse + 2, 32'hffff_ffff, 1'b1, 1'b0);
@@ -875,7 +921,7 @@ module musselshell_tb;
                 end
             end
 
-            if (f >= 2 && f < case_frames + 1) begin
+            if (f >= 2 && f < case_frames + 1 && !test_mode) begin
                 wait_position(first_pulse + f, 600);
                 read_frame_cycles();
             end
@@ -1066,6 +1112,7 @@ module musselshell_tb;
         resume_mode = EXPECT_CASE;
         spi_write_at(edge_time, REG_CONTROL, 16'h0000);
         wait_position(t + 5, 100);
+        check_no_overrun();
 
         // rst_n in each core cycle after the 24th edge of a write
         for (d = 0; d < 10; d = d + 1) begin
@@ -1130,6 +1177,118 @@ module musselshell_tb;
         check_no_overrun();
     endtask
 
+    // resets in each cycle of the clock-domain transfers, and the first frame pulse after each TDM reset
+    task automatic run_reset_cycles();
+        integer    d;
+        integer    t;
+        integer    release_edge;
+        real       edge_time;
+        reg [15:0] data;
+
+        start_case();
+        wait_position(first_pulse + 4, 100);
+
+        // TDM port reset in each core cycle of a frame handover, shortest length
+        resume_mode = EXPECT_ROUT;
+        for (d = -2; d < 10; d = d + 1) begin
+            t = frame_now + 1;
+            spi_write_at(pulse_time(t) + d * period_ns + random_range(0, 9) * 1.0, REG_CONTROL, 16'h0001);
+            spi_write(REG_CONTROL, 16'h0000);
+            wait_position(t + 3, 100);
+        end
+        check_no_overrun();
+
+        // TDM port reset in each bit period around the send decision at bit period SEND_BIT
+        for (d = -3; d < 4; d = d + 1) begin
+            t = frame_now + 1;
+            edge_time = pulse_time(t) - (FRAME_BITS - SEND_BIT + 1 - d) * tdm_ns + random_range(0, 20) * 1.0;
+            spi_write_at(edge_time, REG_CONTROL, 16'h0001);
+            spi_write(REG_CONTROL, 16'h0000);
+            wait_position(t + 3, 100);
+        end
+        check_no_overrun();
+
+        // core datapath reset in each core cycle around the send decision, so that the frame complete flag is
+        // cleared while the TDM side takes it
+        for (d = -6; d < 6; d = d + 1) begin
+            t = frame_now + 1;
+            frame_mode[t] = EXPECT_NONE;
+            frame_mode[t + 1] = EXPECT_NONE;
+            set_modes(t + 2, EXPECT_ROUT);
+            edge_time = pulse_time(t) - (FRAME_BITS - SEND_BIT) * tdm_ns + d * period_ns + random_range(0, 9) * 1.0;
+            spi_write_at(edge_time, REG_CONTROL, 16'h0002);
+            spi_write(REG_CONTROL, 16'h0000);
+            wait_position(t + 2, 100);
+        end
+        check_no_overrun();
+
+        // TDM port reset alone, cleared by writes in each of the eight core cycles before the latest write that
+        // still lets the next frame pulse start reception
+        for (d = 0; d < 8; d = d + 1) begin
+            t = frame_now + 1;
+            edge_time = pulse_time(t) - (TDM_RELEASE_EDGES - 1) * tdm_ns - (WRITE_CYCLES + d) * period_ns
+                      - random_range(0, 5) * 1.0;
+            spi_write_at(edge_time - 24.5 * sclk_ns - 102.0, REG_CONTROL, 16'h0001);
+            spi_write_at(edge_time, REG_CONTROL, 16'h0000);
+            wait_position(t + 2, 100);
+        end
+        check_no_overrun();
+
+        // rst_n asserted, then released, in each core cycle of a frame handover, shortest length. The next
+        // frame pulse must start reception and the one after it must hand a frame over.
+        for (d = -2; d < 10; d = d + 1) begin
+            for (release_edge = 0; release_edge < 2; release_edge = release_edge + 1) begin
+                t = frame_now + 1;
+                edge_time = pulse_time(t) + d * period_ns + random_range(0, 9) * 1.0 - release_edge * 500.0;
+                wait_until(edge_time);
+                pulse_reset(500.0);
+                wait_until(reset_fall_time + 600.0);
+                expect_register(REG_ID, 16'hEC32, "first access after rst_n");
+                wait_position(t + 1, 200);
+                expect_register(REG_FRAME_CYCLES, 16'h0000, "first frame pulse after rst_n");
+                wait_position(t + 2, 200);
+                spi_read(REG_FRAME_CYCLES, data);
+                if (data == 16'h0000)
+                    fail("no frame handed over at the second frame pulse after rst_n");
+            end
+        end
+
+        // rst_n in each core cycle after the eighth edge of a read, while the register value crosses to the SPI
+        // side
+        for (d = 0; d < 10; d = d + 1) begin
+            #(200.0);
+            edge_time = $realtime + 7.5 * sclk_ns;
+            fork
+                spi_transfer(1'b1, REG_MU, 16'h0000, 16, data);
+                begin
+                    wait_until(edge_time + d * period_ns + random_range(0, 9) * 1.0);
+                    pulse_reset(500.0);
+                end
+            join
+            wait_until(reset_fall_time + 600.0);
+            expect_register(REG_MU, 16'h4000, "read after rst_n");
+            expect_register(REG_ID, 16'hEC32, "read after rst_n");
+        end
+
+        // rst_n released so that a frame pulse is sampled at the first tdm_clk edge after the TDM port leaves
+        // reset, which starts reception, so that the next pulse hands a frame over
+        t = frame_now + 2;
+        edge_time = pulse_time(t) - (TDM_RELEASE_EDGES - 1) * tdm_ns - random_range(1, 20) * 1.0;
+        wait_until(edge_time - 500.0);
+        pulse_reset(500.0);
+        wait_position(t, 200);
+        expect_register(REG_FRAME_CYCLES, 16'h0000, "frame pulse at the first edge after rst_n");
+        wait_position(t + 1, 300);
+        spi_read(REG_FRAME_CYCLES, data);
+        if (data == 16'h0000)
+            fail("no frame handed over at the frame pulse after the first edge out of rst_n");
+
+        // configured again and played while frames run
+        restart_case();
+        wait_position(case_base + 5, 100);
+        check_no_overrun();
+    endtask
+
     task automatic finish_run();
         $display("%0d codes compared, %0d errors", compared, errors);
         if (case_name != "" && compared == 0)
@@ -1145,7 +1304,7 @@ module musselshell_tb;
     initial begin : watchdog
         real limit;
         #1;
-        limit = (case_frames + 60) * FRAME_BITS * tdm_ns + 2.0e6;
+        limit = (case_frames + (test_name == "reset_cycles" ? 240 : 60)) * FRAME_BITS * tdm_ns + 2.0e6;
         #(limit);
         fail("watchdog expired");
         finish_run();
@@ -1187,6 +1346,8 @@ module musselshell_tb;
             run_spi();
         else if (test_name == "resets")
             run_resets();
+        else if (test_name == "reset_cycles")
+            run_reset_cycles();
         else if (case_name != "")
             run_case();
         else

@@ -57,6 +57,7 @@ module ec_spi_regs_tb;
         .spi_miso        (spi_miso),
         .spi_miso_en     (spi_miso_en),
         .clk             (clk),
+        .core_clk        (clk),
         .rst_n           (rst_n),
         .test_mode       (1'b0),
         .ch_enable       (ch_enable),

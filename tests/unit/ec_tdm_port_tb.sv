@@ -52,6 +52,7 @@ module ec_tdm_port_tb;
         .slot_map    (slot_map),
         .law         (law),
         .clk         (clk),
+        .core_clk    (clk),
         .core_rst_n  (core_rst_n),
         .frame_start (frame_start),
         .rd_channel  (rd_channel),

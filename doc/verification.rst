@@ -1,0 +1,162 @@
+Musselshell-EC verification
+===========================
+
+The RTL is verified by a self-checking top-level testbench (``tb/musselshell_tb.sv``) and by unit benches of the
+canceller, suppressor, sequencer, TDM port, SPI slave and BIST engine in ``tests/unit``. The top-level bench drives the
+pads as a line card would. It configures the device over SPI, plays a case of ``tests/cases`` on the TDM streams and
+compares every Sout and Rout code of a mapped slot with the reference model's. In every run it also checks that
+``tdm_sout`` and ``tdm_rout`` are in high impedance outside mapped slots and while a reset holds the TDM port, that
+``spi_miso`` is in high impedance while ``spi_cs_n`` is high, and that ``irq`` and ``bist_fail`` stay low without a
+cause. Sign-off runs every bench run of ``design.json`` on the RTL (``bench``), on the synthesised and final netlists
+(``gatesim``) and against mutants of the RTL (``mutants``).
+
+Bench runs
+----------
+
+================ =============== ==================================================================================
+run (``+test=``) case            checks
+================ =============== ==================================================================================
+``workload``     ``workload``    all 32 channels at full load against the model, and ``FIGURE frame_cycles``
+``idle``         ``idle``        every channel disabled, so Sout = Sin and Rout = Rin, and the activity for idle power
+``bist``         ``bist``        BIST started over SPI under full load, Sout = Sin in the BIST frame, the result over
+                                 SPI, on ``irq`` and on ``bist_fail``
+``soft_resets``  ``soft_resets`` both soft resets in mid-traffic, every code against the model
+``enable``       ``partial``     channels disabled and enabled while the frame before is processed
+``spi``          none            reset values, read-back of every register, transfers cut after each bit, ``rst_n``
+                                 in mid-transfer
+``resets``       ``partial``     each reset at random cycles, alone and together, run twice (see Resets)
+``reset_cycles`` ``partial``     resets in each cycle of the transfers between clocks (see Resets)
+``converge``     ``converge``    160 frames of adaptation, double talk and level control against the model
+``overrun``      ``workload``    full load at a fourfold ``tdm_clk``, so every frame overruns and goes out as
+                                 silence, with ``FRAME_OVERRUN`` and its interrupt
+``test_mode``    ``partial``     six frames with ``test_mode`` at 1 and ``scan_en`` at 0 (see Test mode)
+================ =============== ==================================================================================
+
+The ``workload``, ``idle``, ``bist`` and ``spi`` runs and the second ``resets`` run (``+seed=2``) use the specified
+122.07 ns ``tdm_clk``. The others use 30.52 ns, four times faster, so that they stay short.
+
+Resets
+------
+
+The device has four resets: ``rst_n``, the TDM port reset (``CONTROL`` bit 0), the core datapath reset (``CONTROL``
+bit 1) and the clear of the SPI slave's bit counter and shift register while ``spi_cs_n`` is high. ``rst_n`` must be low
+for at least 500 ns. The soft resets have no stated minimum, and the shortest that SPI can give is two writes in a row,
+about 1.3 us at 20 MHz. ``spi_cs_n`` stays high for at least 100 ns between transfers.
+
+The runs cover the reset cases as follows. A frame handover is the transfer of a received frame from the TDM side to
+the core at a frame pulse. The send decision is the transfer of the frame complete flag from the core to the TDM side,
+which the TDM side takes at bit period 1020.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 40
+
+   * - case
+     - reset
+     - run
+     - what is checked
+   * - alone, in mid-traffic
+     - ``rst_n``
+     - ``resets``, ``reset_cycles``
+     - outputs in high impedance during the reset, register reset values after it, then the case configured again
+       while frames run and compared with the model
+   * -
+     - TDM port reset
+     - ``soft_resets``, ``resets``, ``reset_cycles``
+     - codes against the model (``soft_resets``), Rout = Rin of the frame two before after the reset, no frame overrun
+   * -
+     - core datapath reset
+     - ``soft_resets``, ``resets``
+     - codes against the model with every channel fresh after the reset (``soft_resets``), set in mid-processing
+       (``resets``)
+   * -
+     - ``spi_cs_n``
+     - ``spi``
+     - writes cut after each of bits 1 to 23 leave the register unchanged, and reads cut after each of bits 1 to 31
+       leave the next write and read intact
+   * - access in the first cycle after the reset ends
+     - ``rst_n``
+     - ``spi``, ``resets``, ``reset_cycles``
+     - SPI read of ``ID`` 100 ns after ``rst_n`` rises, the earliest that the interface allows (all three). A frame
+       pulse at the first ``tdm_clk`` edge after the TDM port leaves reset starts reception, and the next pulse hands
+       a frame over (``reset_cycles``, ``FRAME_CYCLES`` read after each pulse)
+   * -
+     - TDM port reset
+     - ``reset_cycles``, ``resets``
+     - the reset cleared in each of eight core cycles up to the latest that still lets the next frame pulse start
+       reception, and Rout of that frame compared (``reset_cycles``), and together with the core datapath reset
+       (``resets``)
+   * -
+     - core datapath reset
+     - ``resets``
+     - the reset cleared just ahead of a frame handover, within the write's own latency, and the case compared with
+       the model from that frame
+   * -
+     - ``spi_cs_n``
+     - ``spi``, ``resets``
+     - a whole transfer 100 ns after each cut one
+   * - minimum length, alone
+     - ``rst_n``
+     - ``spi``, ``resets``, ``reset_cycles``
+     - 500 ns with traffic, at the 122.07 ns ``tdm_clk`` in the second ``resets`` run and at 30.52 ns in the first and
+       in ``reset_cycles``, and at 122.07 ns without traffic in ``spi``
+   * -
+     - soft resets
+     - ``resets``, ``reset_cycles``
+     - each set and cleared by two writes in a row
+   * - minimum length, together
+     - both soft resets
+     - ``resets``
+     - set and cleared together by two writes, released for a frame pulse at the earliest cycle, case compared after
+   * -
+     - ``rst_n`` and both soft resets
+     - ``resets``
+     - 500 ns of ``rst_n`` in a frame handover while both soft resets are set and a read is cut short
+   * - from a random start state
+     - all
+     - sign-off ``gatesim``
+     - every bench run on the synthesised and final netlists from three random starts and from all ones, memories
+       included (run 17, with the bench runs of that time). ``tests/xprop`` starts the RTL from unknown values.
+   * - in each cycle of a transfer between clocks
+     - core datapath reset
+     - ``resets``, ``reset_cycles``
+     - set in each of 12 core cycles of a frame handover (``resets``) and of the send decision (``reset_cycles``)
+   * -
+     - TDM port reset
+     - ``reset_cycles``
+     - set in each of 12 core cycles of a frame handover and in each bit period from 1016 to 1022 around the send
+       decision, no frame overrun after either
+   * -
+     - ``rst_n``
+     - ``resets``, ``reset_cycles``
+     - in each of 10 core cycles after the 24th edge of a write (``resets``), after the eighth edge of a read, and
+       asserted and released in each of 12 core cycles of a frame handover (``reset_cycles``)
+   * -
+     - ``spi_cs_n``
+     - ``spi``
+     - a transfer cut after every bit, as above
+
+The register file is reset by ``rst_n`` alone, so the soft resets have no case at the SPI transfers.
+
+The RTL runs start from zeros, so a random start is covered by ``gatesim`` on the netlists alone. From a random start
+the turn spacing assertion in ``ec_canceller`` can fire at the first clock edge, before ``rst_n`` has been asserted. The
+``reset_cycles`` and ``test_mode`` runs and the second ``resets`` run have not yet been through ``gatesim``.
+
+Test mode
+---------
+
+In the ``test_mode`` run only channel 3 of the ``partial`` case is processed, and ``test_mode`` is held at 1 with
+``scan_en`` at 0 from frame 4 to frame 10. The TDM port then runs on ``clk`` through its clock mux and ``tdm_clk`` is
+held low, as in scan, so a frame lasts 1,024 core cycles. That leaves time for one turn but not for a suppressor block,
+and channel 3's blocks fall in frames 3 and 11 (counted from the first frame pulse), outside that window. ``test_mode``
+is set and cleared in mid-frame while ``clk`` and ``tdm_clk`` are both low. Every Sout and Rout code of those frames is
+compared with the model, so the run checks normal operation with every clock gate open and every domain on ``clk``. SPI
+is not used while ``test_mode`` is set, because the SPI slave then runs on ``clk`` and ``spi_cs_n`` no longer clears it.
+
+Where a gate's enable is a pure power condition, its test enable stuck at 0 cannot be seen at the pins in this run or in
+any other run on the RTL. The history aligner's gate (mutant survivor 17 of the sign-off draw) is such a gate. Its
+``samples`` registers load at every edge, but the lanes and the power terms read them only when a word is at stage 4,
+one cycle after an edge with a word at stage 3, which opens the gate. Its other registers load only under their own
+conditions, which the gate's enable contains. With the mutant in place the ``test_mode`` run passes, as do all the
+others. The test enables are exercised on the netlist by the scan shift simulation (``tests/scan_shift``), where a gate
+that stayed closed would stop its flip-flops from shifting.
