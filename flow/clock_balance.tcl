@@ -278,6 +278,11 @@ foreach group $groups {
 dict for {clock latency} $latest {
     puts [format "clock_balance: latest group of %s at %.2f ns" $clock $latency]
 }
+# A macro's read path is its tightest: on cd5cffd's routed database the macros' clock pins came 0.9 to 1.3 ns after
+# their capture registers, which left 0.225 ns to the worst read against at least 1.07 ns on every write and address
+# path but one. The macros are balanced 0.6 ns, one delay cell, ahead of the latest group.
+set macro_advance 0.6
+set macro_groups [lmap group $groups {[[[lindex $group 0 0] getInst] getMaster] isBlock}]
 foreach pass {1 2} {
     set latencies {}
     foreach group $groups {
@@ -294,6 +299,9 @@ foreach pass {1 2} {
         if {$latency eq ""} continue
         set clock [get_name [lindex [get_property [sta_pin [lindex $registers 0]] clocks] 0]]
         set missing [expr {[dict get $latest $clock] - $latency}]
+        if {[lindex $macro_groups $index]} {
+            set missing [expr {$missing - $macro_advance}]
+        }
         if {$missing < 0.3} continue
         if {$step == 0.0} {
             insert_ahead $heads sg13g2_dlygate4sd3_1
