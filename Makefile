@@ -199,7 +199,7 @@ clean-flow:
 UNIT_TESTS = tests/unit/run_canceller.sh tests/unit/run_align_base.sh tests/unit/run_suppressor.sh tests/unit/run_tdmspi.sh tests/unit/run_seqtop.sh
 
 .PHONY: test unit bist-fault long xprop scan-selftest density-selftest route-layers-selftest utilization-selftest
-.PHONY: macro-slack-selftest ci ci-signoff
+.PHONY: macro-slack-selftest pad-load-selftest ci ci-signoff
 
 unit:
 	for script in $(UNIT_TESTS); do bash $$script || exit 1; done
@@ -258,8 +258,22 @@ utilization-selftest:
 macro-slack-selftest:
 	bash tests/macro_slack/selftest.sh
 
+PAD_LOAD_LEFS = $(ROUTE_LAYERS_LEFS)
+PAD_LOAD_CASES = tests/cases/pad_load
+
+pad-load-selftest:
+	PAD_LOAD_DESIGN=$(PAD_LOAD_CASES)/within_limit.def PAD_LOAD_SDC=$(PAD_LOAD_CASES)/board_load.sdc \
+		PAD_LOAD_LEFS="$(PAD_LOAD_LEFS)" $(OPENROAD) scripts/check_pad_load.tcl 2>&1 | grep "^check_pad_load: PASS"
+	for pair in wire_on_pad_net:board_load within_limit:over_board_load; do \
+		output=$$(PAD_LOAD_DESIGN=$(PAD_LOAD_CASES)/$${pair%:*}.def PAD_LOAD_SDC=$(PAD_LOAD_CASES)/$${pair#*:}.sdc \
+			PAD_LOAD_LEFS="$(PAD_LOAD_LEFS)" $(OPENROAD) scripts/check_pad_load.tcl 2>&1); \
+		if [ $$? -eq 0 ] || ! grep "^check_pad_load: FAIL" <<< "$$output"; then \
+			echo "check_pad_load did not fail a bad input: $$pair"; exit 1; \
+		fi; \
+	done
+
 test: unit bist-fault long xprop scan-selftest density-selftest route-layers-selftest utilization-selftest \
-    macro-slack-selftest
+    macro-slack-selftest pad-load-selftest
 
 # continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
 ci-signoff:
@@ -308,6 +322,7 @@ own-checks: $(FLOW_WORK)/6_final.gds
 	$(call own_check,macro_slack,MACRO_SLACK_SIGNOFF=$(SIGNOFF_OUT) MODE=func $(OPENROAD) flow/macro_slack.tcl,^macro_slack: PASS)
 	$(call own_check,utilization,UTILIZATION_ODB=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_utilization.tcl,^check_utilization: PASS)
 	$(call own_check,route_layers,ROUTE_LAYERS_DESIGN=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_route_layers.tcl,^check_route_layers: PASS)
+	$(call own_check,pad_load,PAD_LOAD_DESIGN=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_pad_load.tcl,^check_pad_load: PASS)
 	$(call own_check,idle_power,bash scripts/idle_power.sh,^idle_power: PASS)
 	$(call own_check,current_density,python3 scripts/current_density.py $(SIGNOFF_OUT),^current_density: PASS)
 	@echo "own checks on $(FLOW_WORK)/6_final.odb:"

@@ -200,27 +200,6 @@ proc mean_arrival {iterms} {
 
 # groups: each gate with the registers behind it, and each leaf net of ungated registers or macro pins
 # The trunk gate stands ahead of every group and counts as a root: delay ahead of it would move every sink.
-# Registers that drive an output pad, the scan output stages among them, stay ahead of the balance, so that their
-# ports are launched early: behind the trunk gate, irq and bist_fail balanced to the latest group missed their 12 ns
-# budget by 0.77 and 0.62 ns (run 20 at global route).
-proc drives_pad {inst {depth 0}} {
-    set output [expr {[$inst findITerm Q] ne "NULL" ? [$inst findITerm Q] : [$inst findITerm X]}]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || $depth > 3} {
-        return 0
-    }
-    foreach iterm [[$output getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        set master [[$load getMaster] getName]
-        if {[string match sg13g2_IOPad* $master]} {
-            return 1
-        }
-        if {[string match sg13g2_buf_* $master] && [drives_pad $load [expr {$depth + 1}]]} {
-            return 1
-        }
-    }
-    return 0
-}
 proc balance_groups {} {
     global block
     set groups {}
@@ -242,8 +221,7 @@ proc balance_groups {} {
             set pin [[$iterm getMTerm] getName]
             if {[[$inst getMaster] isBlock] && [string match *CLK $pin]} {
                 lappend direct $iterm
-            } elseif {$pin eq "CLK" && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] \
-                    && ![drives_pad $inst]} {
+            } elseif {$pin eq "CLK" && [string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
                 lappend direct $iterm
             }
         }

@@ -225,9 +225,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     # output stage
-    # Each chain ends on a flip-flop of its own beside its east pad, on the clk tree ahead of the latency balance,
-    # so that scan_out is launched early and drives a short net into the pad. Its functional input is tied low,
-    # which holds scan_out low outside shift.
+    # Each chain ends on a flip-flop of its own beside its east pad, so that scan_out drives a short net into the
+    # pad. Its functional input is tied low, which holds scan_out low outside shift.
     set pad [$block findInst [lindex $scan_out_pads $chain]]
     lassign [$pad getLocation] pad_x pad_y
     set stage [odb::dbInst_create $block $stage_master "scan_out_stage_$chain"]

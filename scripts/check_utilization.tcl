@@ -91,45 +91,16 @@ proc measure {file} {
         dict set result count $class [expr {[dict get $result count $class] + 1}]
     }
 
-    # macros with their halos, clipped to the core
-    # Neighbouring halos overlap, so the union is measured on a grid of all box edges.
+    # free core: the rows, which the floorplan cuts round the macros' halos and removes from the bridge
     set core [$block getCoreArea]
-    set boxes {}
-    set xs [list [$core xMin] [$core xMax]]
-    set ys [list [$core yMin] [$core yMax]]
-    set halo_dbu [expr {round($halo * $dbu)}]
-    foreach macro $macros {
-        set box [$macro getBBox]
-        set x0 [expr {max([$core xMin], [$box xMin] - $halo_dbu)}]
-        set y0 [expr {max([$core yMin], [$box yMin] - $halo_dbu)}]
-        set x1 [expr {min([$core xMax], [$box xMax] + $halo_dbu)}]
-        set y1 [expr {min([$core yMax], [$box yMax] + $halo_dbu)}]
-        if {$x0 >= $x1 || $y0 >= $y1} continue
-        lappend boxes [list $x0 $y0 $x1 $y1]
-        lappend xs $x0 $x1
-        lappend ys $y0 $y1
-    }
-    set xs [lsort -integer -unique $xs]
-    set ys [lsort -integer -unique $ys]
-    set blocked 0.0
-    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-        set xa [lindex $xs $i]
-        set xb [lindex $xs [expr {$i + 1}]]
-        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-            set ya [lindex $ys $j]
-            set yb [lindex $ys [expr {$j + 1}]]
-            foreach box $boxes {
-                lassign $box x0 y0 x1 y1
-                if {$xa >= $x0 && $xb <= $x1 && $ya >= $y0 && $yb <= $y1} {
-                    set blocked [expr {$blocked + double($xb - $xa) * ($yb - $ya) / ($dbu * $dbu)}]
-                    break
-                }
-            }
-        }
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
     }
     set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
     dict set result core $core_area
-    dict set result free [expr {$core_area - $blocked}]
+    dict set result free $row_area
     dict set result macros [llength $macros]
     dict set result outline [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
     set cells 0.0

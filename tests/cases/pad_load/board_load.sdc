@@ -1,0 +1,1 @@
+set_load 10.0 [all_outputs]

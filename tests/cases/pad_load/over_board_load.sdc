@@ -1,0 +1,1 @@
+set_load 10.5 [all_outputs]
