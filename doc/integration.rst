@@ -15,8 +15,8 @@ Outline
 ============================== =====================================================================================
 item                           value
 ============================== =====================================================================================
-die                            3,050 x 3,050 um, with seal ring and metal and active fill (runs 16 and 17)
-core                           2,320.32 x 2,268.00 um, 5.26 mm2 (run 16)
+die                            3,050 x 3,050 um, with seal ring and metal and active fill (runs 16, 17 and 19)
+core                           2,320.32 x 2,313.36 um, 5.37 mm2 (run 19)
 pads                           48, twelve on each side, 80 x 180 um pad cells of the kit's 3.3 V I/O library
 bond pads                      70 x 70 um on TopMetal2, 191 um apart along each side, 70 um from the die edge
 metal layers                   signals on Metal2 to Metal5, the supply grid on TopMetal1 and TopMetal2
@@ -101,12 +101,13 @@ Power and IR drop
 ================================================= ============= ====================================================
 figure                                            value         run and source
 ================================================= ============= ====================================================
-standard-cell power, full load, typical corner    17.553 mW     run 17, ``scripts/idle_power.sh`` on the bench's
+standard-cell power, full load, typical corner    15.400 mW     run 19, ``scripts/idle_power.sh`` on the bench's
                                                                 sustained workload
-standard-cell power, idle, typical corner         3.330 mW      run 17, every channel disabled and frames running
-idle against full load                            19.0%         run 17, limit 15%
+standard-cell power, idle, typical corner         3.002 mW      run 19, every channel disabled and frames running
+idle against full load                            19.5%         run 19, limit 15%; run 20 with the trunk clock gate:
+                                                                5.1% at its clock-tree stage, placement estimates
 static IR drop, VDD, at the workload's power      0.23%         run 12, sign-off ``ir``
-static IR drop per rail                           within 3%     run 17, sign-off ``ir`` passes
+static IR drop per rail                           within 3%     run 19, sign-off ``ir`` passes
 ================================================= ============= ====================================================
 
 The power figures cover the standard cells alone. They come from the activity of the bench's workload and idle runs on
@@ -188,17 +189,17 @@ expected at 104 MHz, and it points to a clock or frame-pulse fault on the board.
 Known limits
 ------------
 
-These hold for run 17, the last run with sign-off figures.
+These hold for run 19, the last run with sign-off figures, which has the RTL before the trunk clock gate.
 
-* Setup at the slow corner misses by 1.74 ns in func and bist (40 endpoints, TNS -25.7 ns), on nets that cross the
-  macro rows. At 1.08 V and 125 C with 5% on-chip variation the core does not reach 104 MHz on those paths.
-* ``scan_out[1]`` misses its 12 ns budget by 0.59 ns at slow in every mode.
-* 50 pins exceed the slew limit and 29 the capacitance limit at slow, on long nets across the macro rows.
-* The three-state pads' board pins carry 10.24 pF (10 pF of board and 0.25 pF of the pad's own pin) against their
-  Liberty tables, which end at 10 pF.
-* The functional macro paths keep 0.297 ns of setup slack out of the macros and 0.679 ns into them, against 0.5 ns.
-  These figures were read with one wire scale at both corners, so they are optimistic at slow.
-* Idle standard-cell power is 19.0% of full load, against 15%.
+* Setup at the slow corner misses by 0.342 ns in func and bist (7 endpoints, TNS -0.844 ns). At 1.08 V and 125 C
+  with 5% on-chip variation the core does not reach 104 MHz on those paths.
+* Hold misses by 0.010 ns at the fast corner at nine endpoints into the ``hist0`` macro's mask inputs.
+* The scan output stages are clocked 2 ns before the mean of the clk port registers at slow, against a port skew limit
+  of 0.5 ns.
+* The three-state pads' board pins carry 10.25 pF (10 pF of board and 0.25 pF of the pad's own pin) against their
+  Liberty tables, which end at 10 pF. Every other slew and capacitance limit is met.
+* The read paths out of the macros keep 0.049 ns of setup slack at worst, against 0.5 ns, at sign-off's slow corner and
+  parasitics. The paths into the macros keep at least 0.806 ns.
+* Idle standard-cell power is 19.5% of full load, against 15%.
 
-Hold is met in every mode and corner in run 17. DRC found no marker in run 16's GDS, and LVS found no difference in runs
-16 and 17.
+DRC found no marker in run 16's GDS and was not run on run 19's. LVS found no difference in runs 16 and 17.

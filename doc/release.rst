@@ -1,0 +1,93 @@
+Musselshell-EC release 1.0
+==========================
+
+Release 1.0 hands Musselshell-EC, the 32-channel G.168 line echo canceller die on IHP SG13G2, to chip integration and
+to the test house. It is one commit of the repository together with the views that ``make views`` builds from that
+commit's final database. Everything in it can be rebuilt from a clean checkout with the installed tools.
+
+Identification
+--------------
+
+Release 1.0 has not been made. Its release run, ``make signoff`` from a clean checkout of the release commit, has not
+been run: the design is not signed off, and the open items stand in ``signoff/pending``. The last run with sign-off
+figures is run 19 (flow of ``3c54a34`` on the RTL before the trunk clock gate), signed off in part without ``drc``
+(``runs/r19_bridge_repeaters.rst``). Its views have not been built.
+
+Contents
+--------
+
+The repository at the release commit holds the design and everything that builds and checks it.
+
+======================= ===============================================================================================
+folder                  content
+======================= ===============================================================================================
+``rtl/``                the design's Verilog, one module per file, with the SRAMs, clock gates, clock muxes and
+                        synchronisers behind wrappers
+``tb/``                 the self-checking top-level testbench
+``model/``              the reference model and the generator of the testbench's cases
+``tests/``              unit testbenches, the BIST fault run, the scan shift simulation, the four-state run and the
+                        cases of the project's own checks
+``constraints/``        the SDC of each mode: func, bist, shift and capture
+``flow/``               synthesis settings and the floorplan, power grid, placement, scan, clock tree, routing, ECO,
+                        final and view scripts
+``scripts/``            the project's own checks and the pad list generator
+``signoff/``            the sign-off configuration, the locked limits and the list of open items
+``doc/``                the specification and the documents listed below
+``runs/``               the run table and the record of each run that decided something
+======================= ===============================================================================================
+
+The views are built into ``build/views`` and are not committed, because they are derived from the release commit.
+
+======================================== ======================================================================
+view                                     files
+======================================== ======================================================================
+GDS, with seal ring and fill             ``musselshell.gds``
+die abstract with 48 bond-pad pins       ``musselshell.lef``
+timing models at slow, typical and fast  ``musselshell_slow.lib``, ``musselshell_typ.lib``, ``musselshell_fast.lib``
+gate netlist, without and with supplies  ``musselshell.v``, ``musselshell_pg.v``
+parasitics at slow, typical and fast     ``musselshell_slow.spef``, ``musselshell_typ.spef``, ``musselshell_fast.spef``
+constraints of the four modes            ``musselshell_func.sdc``, ``musselshell_bist.sdc``, ``musselshell_shift.sdc``,
+                                         ``musselshell_capture.sdc``
+======================================== ======================================================================
+
+The documents for the next level are:
+
+==================================== ===================================================================================
+document                             for
+==================================== ===================================================================================
+Musselshell-EC integration notes     outline, supplies, clocks, port timing, resets, power, views and known limits
+Musselshell-EC pad list              the 48 pads in package order with their cells, directions and supplies
+Musselshell-EC test note             scan chains, shift and capture, and the BIST procedure, for the test house
+Musselshell-EC interface             ports, TDM and SPI timing, registers and resets
+Musselshell-EC specification         arithmetic, frame schedule, memories and unit timing
+Musselshell-EC verification          the testbench, its runs and what each covers
+==================================== ===================================================================================
+
+Building the release
+--------------------
+
+From a clean checkout of the release commit:
+
+=============================== ========================================================================================
+command                         result
+=============================== ========================================================================================
+``make signoff``                every stage from synthesis to the GDS, the recorded sign-off run and the project's own
+                                checks on the final database; the views are built first
+``make check-views``            each view read back by another tool, and each timing model's clock-to-out of
+                                ``tdm_sout``, ``tdm_rout`` and ``spi_miso`` compared with sign-off's port timing
+``scripts/pad_list.tcl``        the pad list regenerated from the final database, run as
+                                ``openroad -exit -no_init scripts/pad_list.tcl``
+=============================== ========================================================================================
+
+The tools are those that the README lists. The release is built with signoff 1.6d, OpenROAD 26Q2, OpenSTA 3.1.0, Yosys
+0.69, Verilator 5.046, Icarus Verilog 13.0 and KLayout 0.30.8, with the IHP SG13G2 kit installed in ``$PDK_ROOT``.
+
+Verification
+------------
+
+The release run's sign-off verdict and figures are recorded in ``runs/signoff.csv`` and in the run's record in
+``runs/``. What the release run does not pass stands in ``signoff/pending`` with its figure and cause, and the integration
+notes list the limits that follow from it.
+
+The simulations behind the BIST and the scan chains are listed in the test note, section Simulation. No ATPG patterns
+were generated, no timing-annotated simulation was run, and no silicon has been measured.
