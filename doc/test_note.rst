@@ -13,27 +13,26 @@ Scan chains
 
 Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, a few sized up to ``sg13g2_sdfrbpq_2``) in one of four
 chains, and the chain lengths lie within 5% of each other so that they fit the tester's four channels. The figures are
-those of run 17's final netlist, read by ``scripts/check_scan_chains.py``.
+those of run 19's final netlist, read by ``scripts/check_scan_chains.py``.
 
 ===== ====================== ======================== =========== ======= ===================================
 chain scan input (pin)       scan output (pin)        flip-flops  lockup  clock trees in shift order
                                                                   latches
 ===== ====================== ======================== =========== ======= ===================================
-0     ``scan_in[0]`` (20)    ``scan_out[0]`` (30)     2,083       2       ``clk``, ``spi_sclk``, ``spi_sclk``
+0     ``scan_in[0]`` (20)    ``scan_out[0]`` (30)     2,084       2       ``clk``, ``spi_sclk``, ``spi_sclk``
                                                                           falling edge, ``clk``
-1     ``scan_in[1]`` (21)    ``scan_out[1]`` (31)     2,082       2       ``clk``, ``tdm_clk``, ``clk``
-2     ``scan_in[2]`` (28)    ``scan_out[2]`` (32)     2,083       0       ``clk``
-3     ``scan_in[3]`` (29)    ``scan_out[3]`` (33)     2,082       0       ``clk``
+1     ``scan_in[1]`` (21)    ``scan_out[1]`` (31)     2,083       2       ``clk``, ``tdm_clk``, ``clk``
+2     ``scan_in[2]`` (28)    ``scan_out[2]`` (32)     2,084       0       ``clk``
+3     ``scan_in[3]`` (29)    ``scan_out[3]`` (33)     2,083       0       ``clk``
 ===== ====================== ======================== =========== ======= ===================================
 
 A load or unload takes as many shift cycles as the longest chain has flip-flops. The chains are direct, with no
 inversion between the scan input and the scan output.
 
 Each chain ends on an output stage of its own, a flip-flop (``scan_out_stage_0`` to ``_3``) beside its ``scan_out``
-pad, on the ``clk`` tree ahead of the latency balance, so that ``scan_out`` is launched early and drives a short net
-into the pad. Its functional input is tied low, so ``scan_out`` is low outside shift and the stage captures 0 in every
-capture cycle. The output stages were added to the flow after run 17, so the release netlist has one flip-flop more in
-each chain than the table above.
+pad, so that ``scan_out`` drives a short net into the pad. Its functional input is tied low, so ``scan_out`` is low
+outside shift and the stage captures 0 in every capture cycle. The table counts the output stages. In run 19 the stages
+stood ahead of the clock latency balance; the flow balances them with the other port registers since.
 
 In test mode the ``tdm_clk`` and ``spi_sclk`` trees are fed from ``clk`` through the test clock muxes, so every chain
 shifts on ``clk`` alone. The names above give the tree that each part of a chain sits on. Every chain starts and ends on
@@ -152,7 +151,7 @@ bench ``+test=bist``: BIST started over SPI  RTL with the kit's SRAM simulation 
 during full load, result read over SPI and
 on the pad
 sign-off ``gatesim``: every bench run, the   synthesised and final netlists, kit cell and passes, 18 of 18 items
-BIST run included, from three random starts  SRAM models, no delays                       (run 17)
+BIST run included, from three random starts  SRAM models, no delays                       (run 19)
 and from all ones
 ``tests/bist_fault``: a stuck-at cell in     RTL with the kit's SRAM models, one macro    fails as planted: STATUS,
 ``coef_b2_hi``, ``hist1`` and ``syn`` in     faulty at a time                             ``BIST_MAP`` and ``bist_fail``
@@ -160,7 +159,7 @@ turn                                                                            
 ``tests/unit/ec_bist_tb.sv``: the engine     RTL of the BIST engine with behavioural      passes, 10,250 cycles a run
 alone, clean and with a stuck macro          macros in the testbench
 ``tests/scan_shift``: a pattern shifted      final netlist with the kit's cell models     passes, every chain, no
-through every chain                          (Icarus), no delays                          mismatch (run 17)
+through every chain                          (Icarus), no delays                          mismatch (run 19)
 ============================================ ============================================ ==============================
 
 Not done: no ATPG patterns or fault coverage, no simulation of a capture cycle, no at-speed test, no timing-annotated
