@@ -202,4 +202,4 @@ These hold for run 19, the last run with sign-off figures, which has the RTL bef
   parasitics. The paths into the macros keep at least 0.806 ns.
 * Idle standard-cell power is 19.5% of full load, against 15%.
 
-DRC found no marker in run 16's GDS and was not run on run 19's. LVS found no difference in runs 16 and 17.
+DRC found no marker in run 16's GDS and was not run on run 19's. LVS found no difference in runs 16, 17 and 19.

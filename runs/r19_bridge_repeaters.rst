@@ -104,6 +104,51 @@ The macros' signal pins stand at a pitch of 0.51 um (the kit's LEF), against the
 the cells need, so no macro origin puts more than about one pin in eight on a track: the router reaches the rest
 off the grid, with the wire extensions that make the ECO destroy those wires (DRT-1010). This is left as it is.
 
+Sign-off
+--------
+
+Run 19's final database was signed off with every check but ``drc`` and the checks of the sources and bench, which CI
+runs (``signoff run signoff/musselshell.toml --only gatesim,size,equiv,rtl,structure,crossings,frozen,placement,
+macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,
+goals``, 31 minutes):
+
+.. code-block:: text
+
+   PASS  gatesim      18 of 18 items passed, 447 s
+   PASS  equiv        6 of 6 items passed, 190 s
+   PASS  lvs          25 of 25 items passed, 1813 s
+   OPEN  electrical   25 of 37 items passed, 199 s
+   FAIL  slack        72 of 79 items passed, 208 s
+   fail setup/func/slow_1p08V_125C: -0.34209 ns (at least 0), u_suppressor.out_sample[3]$_DFFE_PP_/Q to
+        u_dt_seq.sout_code[6]$_DFFE_PN0P_/D; 7 of 18493 endpoints miss, by 0.8441 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.009969 ns (at least 0), u_canceller.hist_mask[1]$_SDFFCE_PN1P_/Q to
+        u_canceller.hist0.u_macro/A_BM[10]; 9 of 18483 endpoints miss, by 0.05078 ns in all
+   FAIL  clocks       22 of 32 items passed, 269 s
+   fail port_skew/func/slow_1p08V_125C/clk: 2.0541 ns (at most 0.5), scan_out_stage_1/CLK at 2.452, mean 4.506
+   OPEN  routing      5 of 6 items passed, 870 s
+   SIGNOFF FAIL musselshell (not signed off): 18 passed; failed: slack, clocks, goals; open: routing, electrical
+
+Every slew limit and every capacitance limit but the three tri-state pads' is met, and output setup passes (run 17:
+-0.592 ns to ``scan_out[1]``). The ``goals`` check stopped because the bench, which measures the frame cycles, was
+left out; its die area item passed at 9,302,500 um2. The port skew misses come from the scan output stages, which
+the flow kept ahead of the latency balance so that ``scan_out`` would launch early; the limit holds every port
+register of a clock within 0.5 ns of their mean, so the flow balances them again. The project's own checks on the
+final database:
+
+==================== ========= ==========================================================================
+check                verdict   figure
+==================== ========= ==========================================================================
+scan chains          PASS      2,084, 2,083, 2,084 and 2,083 flip-flops, each ending on its output stage
+scan shift           PASS      every chain, final netlist
+macro paths          FAIL      0.049 ns out of ``coef_b0_lo`` (clock pin 0.97 ns after the capture
+                               register's), at least 0.806 ns into every macro
+utilization          FAIL      52.5% at start, 65.0% final, against start + 10 points
+route layers         PASS      every signal wire and via on Metal1 to Metal5
+pad load             PASS      9 output pads reach only their bond pads, outputs loaded with 10 pF
+idle power           FAIL      3.002 of 15.400 mW, 19.5%
+current density      PASS      every wire and via within the technology LEF's limits
+==================== ========= ==========================================================================
+
 Stage times
 -----------
 
