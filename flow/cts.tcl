@@ -3,17 +3,6 @@ source flow/corners.tcl
 read_sdc $::env(SDC_FILE)
 puts "cts: start at [clock format [clock seconds] -format %T]"
 
-# trunk gate
-# The trunk gate stands where the clk pad's net enters the core, so that the tree starts there as it would from the
-# pad: placed by the logic it drives, the gate sat 1.6 ns of wire from the pad (run 20 before this move).
-set block [ord::get_db_block]
-set gate [$block findInst u_trunk_gate.u_cell]
-if {$gate ne "NULL"} {
-    lassign [[[$block findInst pad_s_clk] findITerm p2c] getAvgXY] found pad_x pad_y
-    $gate setLocation $pad_x [expr {[[$block getCoreArea] yMin] + 4 * [[$gate getMaster] getHeight]}]
-    detailed_placement
-}
-
 # clock trees
 # The kit's fanout limit of 8 binds the trees too, so leaves take at most 8 sinks. Trunk buffers every 300 um
 # put the latest register group 0.8 ns earlier than every 100 um did (4.42 against 5.24 ns at slow, placement

@@ -6,8 +6,10 @@ of each SRAM, with the macros balanced one delay cell ahead of the latest regist
 threads, beside run 19's routing, on the flow of ``92a4f1c``. At global route the outputs ``irq`` and ``bist_fail``
 missed their 12 ns budget by 0.77 and 0.62 ns, since their registers now sit behind the trunk gate and were balanced
 to the latest group, and the trunk gate, placed by the logic it drives, sat 1.6 ns of wire from the clk pad. The run
-was restarted at the clock trees on the flow of ``55fd12f``, which places the trunk gate where the clk pad's net
-enters the core and keeps the registers that drive pads ahead of the balance. Run 19's sign-off then showed that the
+was restarted at the clock trees on the flow of ``55fd12f``, which moves the trunk gate to the core edge in front of
+the clk pad and keeps the registers that drive pads ahead of the balance. The move did not hold: the core edge in
+front of the south pads belongs to the R4 macros, and the clock-tree database has the gate at (1545, 1119) um in
+channel S, so the move was taken out of the flow again. Run 19's sign-off then showed that the
 latter breaks the port skew limit, so the flow after run 20 balances them again.
 
 Cause
