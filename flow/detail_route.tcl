@@ -16,11 +16,14 @@ detailed_route -output_drc $::env(FLOW_WORK)/5_2_route_drc.rpt \
     -droute_end_iter $end_iteration -verbose 1
 
 # antennas
-# Each repair needs another detailed route, so at most three rounds are made.
+# Each repair needs another detailed route, so at most three rounds are made. The rounds follow the checker's count,
+# as in the ECO: run 20 spent a detailed route after repair_antennas returned true with no violation found.
 for {set round 0} {$round < $antenna_rounds} {incr round} {
-    if {![repair_antennas -ratio_margin 10]} {
+    check_antennas
+    if {[ant::antenna_violation_count] == 0} {
         break
     }
+    repair_antennas -ratio_margin 10
     detailed_route -output_drc $::env(FLOW_WORK)/5_2_route_drc.rpt \
         -droute_end_iter $end_iteration -verbose 1
 }
