@@ -104,8 +104,8 @@ figure                                            value         run and source
 standard-cell power, full load, typical corner    15.400 mW     run 19, ``scripts/idle_power.sh`` on the bench's
                                                                 sustained workload
 standard-cell power, idle, typical corner         3.002 mW      run 19, every channel disabled and frames running
-idle against full load                            19.5%         run 19, limit 15%; run 20 with the trunk clock gate:
-                                                                5.1% at its clock-tree stage, placement estimates
+idle against full load                            19.5%         run 19, limit 15%; run 20, with the trunk clock
+                                                                gate: 6.3% (0.897 of 14.126 mW) on its final netlist
 static IR drop, VDD, at the workload's power      0.23%         run 12, sign-off ``ir``
 static IR drop per rail                           within 3%     run 19, sign-off ``ir`` passes
 ================================================= ============= ====================================================
@@ -200,6 +200,6 @@ These hold for run 19, the last run with sign-off figures, which has the RTL bef
   Liberty tables, which end at 10 pF. Every other slew and capacitance limit is met.
 * The read paths out of the macros keep 0.049 ns of setup slack at worst, against 0.5 ns, at sign-off's slow corner and
   parasitics. The paths into the macros keep at least 0.806 ns.
-* Idle standard-cell power is 19.5% of full load, against 15%.
+* Idle standard-cell power is 19.5% of full load, against 15%. With the trunk clock gate (run 20) it is 6.3%.
 
 DRC found no marker in run 16's GDS and was not run on run 19's. LVS found no difference in runs 16, 17 and 19.

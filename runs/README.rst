@@ -30,7 +30,7 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 17    sign-off, no drc       -1.74    -25.70   met     0          0     1,014,614    r16_modes_and_eco_rounds.rst
 18    ECO round 4 (failed)                                                1,014,614    r16_modes_and_eco_rounds.rst
 19    sign-off, no drc       -0.342   -0.844   -0.010  0          0     1,015,574    r19_bridge_repeaters.rst
-20    detailed route                                                      1,014,544    r20_trunk_gate.rst
+20    sign-off, timing only  -0.201   -0.510   -0.012  0          0     1,014,544    r20_trunk_gate.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Run 14's second row is its whole sign-off run, at the slow corner with sign-off's scaled wire capacitance; its hold
@@ -46,8 +46,8 @@ round and stopped on a resizer error (``r16_modes_and_eco_rounds.rst``).
 Run 19 is the flow of ``3c54a34`` on the netlist of ``cd5cffd``: an empty bridge with a repeater at each mouth for
 every net between the channels, repair at global-route parasitics and one ECO round. Its figures come from its partial
 sign-off run, every check but ``drc``. Run 20 is the flow of ``55fd12f`` on the RTL with the trunk clock gate
-(``ad6a7b1``); it was still in detailed routing when these records were written. Both records give the stage times of
-their runs. The rebuild of ``cd5cffd`` on the same machine, which ``r19_bridge_repeaters.rst`` compares with, was
+(``ad6a7b1``), routed with one ECO round and signed off for slack, clocks and electrical limits only. Both records give
+the stage times or the routing times of their runs. The rebuild of ``cd5cffd`` on the same machine, which ``r19_bridge_repeaters.rst`` compares with, was
 stopped in its first ECO round.
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any

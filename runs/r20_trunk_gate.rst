@@ -49,3 +49,40 @@ The figure of record is measured on the final netlist with extracted parasitics.
 stage are not that figure; the table's run 20 column is from the flow of ``92a4f1c``, before the restart. The clock
 tree of the restarted run puts its latest register group at 5.57 ns at slow (run 19: 4.94 ns), with 151 delay cells
 (run 19: 227). At global route after its repair, setup was -0.40 ns at one endpoint and hold was left to the ECO.
+
+Routed result
+-------------
+
+The detailed route took 98 minutes on 4 threads, one antenna round of it spent after ``repair_antennas`` had found no
+violation (the flow now follows ``check_antennas``' count). The ECO round ran on 10 threads from the routed database,
+in 32 minutes. Before it, at extracted parasitics, setup was -0.670 ns at 8 endpoints and hold -1.847 ns at 665; after
+it -0.201 ns at 3 and -0.012 ns at 2. Sign-off of the final database, in part (``--only
+parasitics,corners,slack,clocks,electrical``, the pending list of ``55fd12f``):
+
+.. code-block:: text
+
+   FAIL  slack        72 of 79 items passed, 119 s
+   fail hold/func/fast_1p32V_m40C: -0.011789 ns (at least 0), u_suppressor.write_e[11]$_DFFE_PP_/Q to
+        u_suppressor.ana.u_macro/A_DIN[59]; 2 of 18502 endpoints miss, by 0.02328 ns in all
+   fail setup/func/slow_1p08V_125C: -0.20074 ns (at least 0), u_dt_seq.rd_channel[0]$_DFF_PN0_/Q to
+        u_dt_seq.rout_code[2]$_DFFE_PN0P_/D; 3 of 18511 endpoints miss, by 0.5104 ns in all
+   FAIL  clocks       22 of 32 items passed, 183 s
+   fail port_skew/func/slow_1p08V_125C/clk: 2.9183 ns (at most 0.5), scan_out_stage_2/CLK at 2.088, mean 5.006
+   OPEN  electrical   21 of 37 items passed, 118 s
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_canceller.hist0.u_macro/A_DIN[47] 0.6081 ns (at most 0.5952)
+
+Output setup passes, ``irq`` and ``bist_fail`` among them, with their registers ahead of the balance. The port skew
+misses are those registers and the scan output stages, as in run 19; the flow after run 20 balances them again. Two
+macro input pins exceed the slew limit by 13 ps and less, and the pads' 0.25 pF stands as in run 19.
+
+The idle power of record, ``scripts/idle_power.sh`` on the final netlist with its extracted parasitics at typical:
+
+============================== ============== ==============
+figure                         run 19         run 20
+============================== ============== ==============
+idle, standard cells           3.002 mW       0.897 mW
+full load, standard cells      15.400 mW      14.126 mW
+ratio (limit 15%)              19.5%, FAIL    6.3%, PASS
+clock network in idle                         0.726 mW
+============================== ============== ==============
+
