@@ -107,37 +107,38 @@ foreach inst [$block getInsts] {
 set signatures_before [net_signatures]
 stamp recorded
 
-# In shift and capture, clk reaches the SPI registers through the SPI test clock mux about 1.5 ns before the
-# mean of the port registers (run 14 at sign-off: u_spi_regs.command[0] at 3.599 ns, mean 5.097 ns, against a
-# port skew limit of 1.2 ns), and the SPI registers' data into the clk domain then misses hold. Two delay cells
-# on the mux's test input delay the SPI tree in those modes only: func cuts that input.
-set mux u_spi_clock_mux.u_cell
-foreach mode {shift} {
-    use_mode $mode
-    if {[catch {get_property [get_pins {u_spi_regs.command\[0\]$_DFF_P_/CLK}] arrival_max_rise} arrival]} {
-        puts "eco: SPI register clock in $mode before: not read ($arrival)"
-    } else {
-        puts "eco: SPI register clock in $mode before: $arrival ns"
-    }
+# In shift and capture, clk reaches the SPI and TDM registers through the test clock muxes about 1.5 ns before the
+# mean of the core registers (run 14 at sign-off: u_spi_regs.command[0] at 3.599 ns, mean 5.097 ns, against a port
+# skew limit of 1.2 ns; run 20 at sign-off's slow parasitics: TDM registers at a mean of 3.78 ns, core registers
+# 5.28 ns). Data from those registers into the core then misses hold in the test modes only, and run 20's hold
+# repair padded it with three delay cells on logic that it shares with the func path from u_dt_seq.rd_channel[0]
+# to rout_code[2], which then missed setup by 0.201 ns at sign-off. Two delay cells on each mux's test input delay
+# the SPI and TDM trees in the test modes only: func selects the interface clock pads.
+set test_clock_muxes {
+    u_spi_clock_mux.u_cell {u_spi_regs.command\[0\]$_DFF_P_/CLK}
+    u_tdm_clock_mux.u_cell {u_tdm_port.g_rx\[5\].g_entry\[3\].rin_word\[2\]$_DFFE_PP_/CLK}
 }
-use_mode func
-lassign [[$block findInst $mux] getLocation] x y
+proc test_clock_arrival {pin_name when} {
+    use_mode shift
+    if {[catch {get_property [get_pins $pin_name] arrival_max_rise} arrival]} {
+        puts "eco: test clock at $pin_name in shift $when: not read ($arrival)"
+    } else {
+        puts "eco: test clock at $pin_name in shift $when: $arrival ns"
+    }
+    use_mode func
+}
 set dbu [$block getDbUnitsPerMicron]
-for {set i 0} {$i < 2} {incr i} {
-    set input_net [get_nets -of_objects [get_pins $mux/A1]]
-    insert_buffer -net $input_net -load_pins [get_pins $mux/A1] -buffer_cell sg13g2_dlygate4sd3_1 \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name test_clock_delay -net_name test_clock_delay_net
-}
-foreach mode {shift} {
-    use_mode $mode
-    if {[catch {get_property [get_pins {u_spi_regs.command\[0\]$_DFF_P_/CLK}] arrival_max_rise} arrival]} {
-        puts "eco: SPI register clock in $mode after: not read ($arrival)"
-    } else {
-        puts "eco: SPI register clock in $mode after: $arrival ns"
+foreach {mux probe} $test_clock_muxes {
+    test_clock_arrival $probe before
+    lassign [[$block findInst $mux] getLocation] x y
+    for {set i 0} {$i < 2} {incr i} {
+        set input_net [get_nets -of_objects [get_pins $mux/A1]]
+        insert_buffer -net $input_net -load_pins [get_pins $mux/A1] -buffer_cell sg13g2_dlygate4sd3_1 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name test_clock_delay -net_name test_clock_delay_net
     }
+    test_clock_arrival $probe after
 }
-use_mode func
 
 # repair at extracted parasitics
 # Nets that the resizer changes are estimated from placement, every other net keeps its extracted parasitics.
@@ -149,7 +150,7 @@ foreach mode $::modes {
     unset_case_analysis [get_ports {test_mode scan_en}]
     unset_case_analysis [get_pins {pad_s_test_mode/p2c pad_s_scan_en/p2c}]
 }
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 foreach mode $::modes {
     use_mode $mode
     lassign [dict get $test_controls $mode] test_mode scan_en
@@ -166,9 +167,13 @@ repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp -skip_
 stamp repair_setup
 # Run 15c left 47 slew and 29 capacitance violators after the setup repair; the design repair is made again before
 # the hold repair, with the test controls held per mode.
-repair_design -slew_margin 10 -cap_margin 10
+# Margins: run 20's ECO left 0.050 ns of hold at fast and sign-off read -0.012 ns (u_suppressor.write_e[11] into
+# u_suppressor.ana.u_macro/A_DIN[59]) once the changed nets were routed, and two SRAM input pins that the repair
+# held to a tenth under their 0.5952 ns slew limit came 3 and 13 ps over it. The slew and capacitance margins are
+# a fifth and the hold margin 0.1 ns.
+repair_design -slew_margin 20 -cap_margin 20
 stamp repair_design_again
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 stamp repair_hold
 
 # The hold repair can leave a few endpoints (RSZ-0064): in run 16, scan_in[0] and tdm_rin into their first registers
