@@ -112,11 +112,13 @@ stamp recorded
 # skew limit of 1.2 ns; run 20 at sign-off's slow parasitics: TDM registers at a mean of 3.78 ns, core registers
 # 5.28 ns). Data from those registers into the core then misses hold in the test modes only, and run 20's hold
 # repair padded it with three delay cells on logic that it shares with the func path from u_dt_seq.rd_channel[0]
-# to rout_code[2], which then missed setup by 0.201 ns at sign-off. Two delay cells on each mux's test input delay
-# the SPI and TDM trees in the test modes only: func selects the interface clock pads.
+# to rout_code[2], which then missed setup by 0.201 ns at sign-off. Delay cells on each mux's test input delay the
+# SPI and TDM trees in the test modes only: func selects the interface clock pads.
+# Run 21 at sign-off, with two cells on each: u_spi_regs.command[0] at 3.781 ns against a mean of 4.984 ns over the
+# port registers in shift and capture at slow, 4 ps over the 1.2 ns port skew limit; the SPI mux gets a third cell.
 set test_clock_muxes {
-    u_spi_clock_mux.u_cell {u_spi_regs.command\[0\]$_DFF_P_/CLK}
-    u_tdm_clock_mux.u_cell {u_tdm_port.g_rx\[5\].g_entry\[3\].rin_word\[2\]$_DFFE_PP_/CLK}
+    u_spi_clock_mux.u_cell 3 {u_spi_regs.command\[0\]$_DFF_P_/CLK}
+    u_tdm_clock_mux.u_cell 2 {u_tdm_port.g_rx\[5\].g_entry\[3\].rin_word\[2\]$_DFFE_PP_/CLK}
 }
 proc test_clock_arrival {pin_name when} {
     use_mode shift
@@ -128,10 +130,10 @@ proc test_clock_arrival {pin_name when} {
     use_mode func
 }
 set dbu [$block getDbUnitsPerMicron]
-foreach {mux probe} $test_clock_muxes {
+foreach {mux cells probe} $test_clock_muxes {
     test_clock_arrival $probe before
     lassign [[$block findInst $mux] getLocation] x y
-    for {set i 0} {$i < 2} {incr i} {
+    for {set i 0} {$i < $cells} {incr i} {
         set input_net [get_nets -of_objects [get_pins $mux/A1]]
         insert_buffer -net $input_net -load_pins [get_pins $mux/A1] -buffer_cell sg13g2_dlygate4sd3_1 \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -161,9 +163,11 @@ foreach mode $::modes {
 }
 use_mode func
 stamp repair_design
-repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp
+# Run 21's repair reached 0.001 ns of setup at slow and sign-off read -0.026 ns once the changed nets were routed
+# (u_suppressor.out_sample[3] to u_dt_seq.sout_code[0]): the repair aims 0.05 ns above zero.
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100 -skip_last_gasp
 remove_rebuffer_chains
-repair_timing -setup -skip_buffer_removal -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100 -skip_last_gasp -skip_buffering
 stamp repair_setup
 # Run 15c left 47 slew and 29 capacitance violators after the setup repair; the design repair is made again before
 # the hold repair, with the test controls held per mode.
@@ -173,7 +177,26 @@ stamp repair_setup
 # a fifth and the hold margin 0.1 ns.
 repair_design -slew_margin 20 -cap_margin 20
 stamp repair_design_again
+# Every hold miss left at sign-off since run 19 is into an SRAM input pin: run 19 A_BM[10] of hist0, run 20 A_DIN[59]
+# of ana, run 21 B_ADDR[7] of coef_b2_hi at -0.038 ns after 0.1 ns of margin here. The wires to the SRAM pins are the
+# ones that the routes below destroy and route again (the pins stand off the track grid), so their hold moves by up
+# to 0.14 ns after this repair. The hold uncertainty at the SRAM clock pins is raised from the SDC's 0.05 ns to
+# 0.25 ns for this repair only; the SRAM write and address paths have about 0.8 ns of setup slack or more (run 19).
+set sram_clock_pins [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
+if {[llength $sram_clock_pins] != 20} {
+    error "eco: [llength $sram_clock_pins] SRAM clock pins found, 20 expected"
+}
+foreach mode $::modes {
+    use_mode $mode
+    set_clock_uncertainty -hold 0.25 $sram_clock_pins
+}
+use_mode func
 repair_timing -hold -hold_margin 0.1
+foreach mode $::modes {
+    use_mode $mode
+    set_clock_uncertainty -hold 0.05 $sram_clock_pins
+}
+use_mode func
 stamp repair_hold
 
 # The hold repair can leave a few endpoints (RSZ-0064): in run 16, scan_in[0] and tdm_rin into their first registers
