@@ -142,19 +142,22 @@ planned.
      - serious
      - The trunk gate's output counts as a clock root in ``flow/clock_balance.tcl``: no delay goes ahead of it, and the
        registers under it are balanced as ungated leaves.
-     - planned: the clock tree stage of the first run on the gated RTL
+     - run 20's clock tree stage, the first on the gated RTL: in its signed-off database the trunk gate is fed from
+       a plain tree buffer (``clock_leaf_23``) with no delay cell ahead of it
    * - T2
      - Leaving the always-on flip-flops unbalanced, as first proposed, moved the lost latency onto the wake path and
        onto the hold of ``request_sync`` and ``frame_toggle_sync`` into gated registers (about -3 ns).
      - serious
      - The always-on flip-flops are balanced to the gated registers' latency, as every ungated leaf is.
-     - planned: sign-off ``slack`` on the first routed database with the gated RTL
+     - run 20, sign-off ``slack`` (partial run): every hold item passes but the two SRAM data pins of the ana macro
+       at fast (-0.012 ns), so the synchronisers into gated registers meet hold
    * - T3
      - ``irq`` and ``bist_fail`` carry the trunk gate's delay in their 12 ns clock-to-out budget (0.150 ns of slack on
        ``bist_fail`` before the change).
      - minor
      - None in the RTL: the budget is judged at sign-off.
-     - planned: sign-off ``slack``, output setup in func and bist
+     - run 20, sign-off ``slack`` (partial run): output setup passes in func and bist, worst 1.061 ns at slow on
+       ``bist_fail``
    * - T4
      - A held soft reset kept the trunk open in every cycle (``settle`` cleared at every edge, and the datapath reset
        term).

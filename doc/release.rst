@@ -8,10 +8,26 @@ commit's final database. Everything in it can be rebuilt from a clean checkout w
 Identification
 --------------
 
-Release 1.0 has not been made. Its release run, ``make signoff`` from a clean checkout of the release commit, has not
-been run: the design is not signed off, and the open items stand in ``signoff/pending``. The last run with sign-off
-figures is run 19 (flow of ``3c54a34`` on the RTL before the trunk clock gate), signed off in part without ``drc``
-(``runs/r19_bridge_repeaters.rst``). Its views have not been built.
+Release 1.0 has not been made, because the design is not signed off. The release run has been made once: run 21,
+``make signoff NUM_CORES=10`` from a clean checkout of commit ``eba57bf`` (``runs/r21_release_run.rst``). Its sign-off
+verdict is ``SIGNOFF FAIL``: 25 checks pass, drc and lvs among them; electrical fails only on a pending row that no
+longer covers anything (removed since), and slack, clocks and routing are open. ``signoff run
+signoff/musselshell.toml --release`` on the same checkout and build gave ``SIGNOFF FAIL``: failed routing, slack,
+clocks, electrical and record.
+
+Open rows of run 21, with their figures and causes (``signoff/pending``):
+
+* setup -0.026 ns at 2 endpoints (``u_suppressor.out_sample[3]`` to ``u_dt_seq.sout_code[0]``): logic depth before a
+  bridge crossing; the ECO repaired to 0.001 ns before its routes.
+* hold -0.038 ns at 3 SRAM address pins at fast: the ECO routes the wires to the SRAM pins again after its hold repair.
+* port skew 1.2039 ns against 1.2 ns in shift and capture: the SPI registers, clocked through the SPI test clock mux,
+  come 1.2 ns before the mean of the port registers.
+* electrical capacitance and routing top_layer: 'tool:' rows, with ``scripts/check_pad_load.tcl`` and
+  ``scripts/check_route_layers.tcl`` standing in; both pass on run 21.
+
+The project's own checks fail on macro read paths (0.300 ns against 0.5 ns) and utilization (64.7% against the bound
+of 62.4%). Commit ``50fc100`` changes the ECO for the setup, hold and port skew rows; no run has shown its effect.
+Run 21's views were built, and ``make check-views`` read each of them back and passed (``runs/r21_release_run.rst``).
 
 Contents
 --------

@@ -31,6 +31,7 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 18    ECO round 4 (failed)                                                1,014,614    r16_modes_and_eco_rounds.rst
 19    sign-off, no drc       -0.342   -0.844   -0.010  0          0     1,015,574    r19_bridge_repeaters.rst
 20    sign-off, timing only  -0.201   -0.510   -0.012  0          0     1,014,544    r20_trunk_gate.rst
+21    make signoff, whole    -0.026   -0.034   -0.038  0          0     1,014,544    r21_release_run.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Run 14's second row is its whole sign-off run, at the slow corner with sign-off's scaled wire capacitance; its hold
@@ -49,6 +50,10 @@ sign-off run, every check but ``drc``. Run 20 is the flow of ``55fd12f`` on the 
 (``ad6a7b1``), routed with one ECO round and signed off for slack, clocks and electrical limits only. Both records give
 the stage times or the routing times of their runs. The rebuild of ``cd5cffd`` on the same machine, which ``r19_bridge_repeaters.rst`` compares with, was
 stopped in its first ECO round.
+
+Run 21 is ``make signoff NUM_CORES=10`` from a clean checkout of ``eba57bf``: every stage from synthesis, the views,
+the whole sign-off run with ``--record`` and the project's own checks (``r21_release_run.rst``, with its stage times).
+Run 20b, in the same record, is the ECO of ``eba57bf`` on run 20's routed database.
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
 repair, so its slack is the unrepaired figure. In run 06 the core is 2,260.32 x 2,294.46 um and the die 3,020 um
