@@ -77,7 +77,7 @@ $(FLOW_WORK)/3_4_place.odb: $(FLOW_WORK)/3_3_repair.odb $(STAMPS)/3_4_place.sha
 # clock trees, then repair with the trees' latencies
 cts: $(FLOW_WORK)/4_2_cts.odb
 
-$(eval $(call content_stamp,4_1_cts,flow/cts.tcl flow/clock_balance.tcl))
+$(eval $(call content_stamp,4_1_cts,flow/cts.tcl flow/clock_balance.tcl flow/clock_cells.tcl))
 $(FLOW_WORK)/4_1_cts.odb: $(FLOW_WORK)/3_4_place.odb $(STAMPS)/4_1_cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGE_LOG)/4_1_cts.log
 
@@ -106,7 +106,7 @@ $(FLOW_WORK)/5_2_route.odb: $(FLOW_WORK)/5_1_grt.odb $(STAMPS)/5_2_settings.txt 
 # repair at extracted parasitics, routed incrementally
 eco: $(FLOW_WORK)/5_3_eco.odb
 
-$(eval $(call content_stamp,5_3_eco,flow/eco.tcl flow/scenes.tcl flow/rebuffer_chains.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
+$(eval $(call content_stamp,5_3_eco,flow/eco.tcl flow/clock_cells.tcl flow/scenes.tcl flow/rebuffer_chains.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
 $(FLOW_WORK)/5_3_eco.odb: $(FLOW_WORK)/5_2_route.odb $(STAMPS)/5_2_settings.txt $(STAMPS)/5_3_eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log
 

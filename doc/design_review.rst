@@ -2,10 +2,11 @@ Musselshell-EC design review
 ============================
 
 The table keeps the faults found in the plan before design work, each with the concrete case that fails, the fix taken
-into the specification and the test or run that covers it. Findings R1 to R12 come from the first review of the plan,
-S1 to S6 from a second one, and T1 to T4 from the review of the trunk clock gate and the SRAM clock gates, which
-followed the idle-power figure of run 17 (19.0% of full load). A test or run that does not exist yet is marked as
-planned.
+into the specification and the test or run that covers it. Findings R1 to R12 come from the first review of the plan, S1
+to S6 from a second one, and T1 to T4 from the review of the trunk clock gate and the SRAM clock gates, which followed
+the idle-power figure of run 17 (19.0% of full load). T5 to T7 come from the review of the changes to the tree buffers
+and to the SRAM clock branches that followed run 21 (macro read paths at 0.300 ns, utilization 64.7%). A test or run
+that does not exist yet is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,29 @@ planned.
      - minor
      - The settle term is masked while ``CONTROL`` bit 0 is set, and the datapath reset no longer wakes the trunk.
      - ``+test=spi`` (gated edges 98,349 before the fix, 4,498 after) and ``+test=resets``
+   * - T5
+     - With each SRAM behind its own gate, the latency balance took a group for a macro's only when its head was a
+       macro pin. Every SRAM group is headed by its gate, so the 0.6 ns macro advance reached no macro, and run 21's
+       coef_b1_hi was clocked 0.77 ns after its capture registers (read path 0.300 ns at sign-off).
+     - serious
+     - A group is a macro's when any of its sinks is a macro pin (``flow/clock_balance.tcl``).
+     - planned: run 23's clock tree stage and the macro-path check on its final database
+   * - T6
+     - Centring each macro's clock between its write and read slack at the tree stage, as first proposed, would rely on
+       placement estimates that put hist1's worst write (``A_BIST_DIN[4]``, from the BIST data register through a
+       chain of 20 fanout buffers) at 2.573 ns against 0.809 ns at sign-off. hist1, ana and syn would have been
+       clocked one delay cell early, and their write paths would have come under 0.5 ns.
+     - serious
+     - The ECO moves each SRAM's clock by whole delay cells behind or ahead of its gate on extracted parasitics, where
+       its figures agree with sign-off's (coef_b1_hi read 0.293 ns against 0.300 ns on run 21's routed database).
+     - the ECO's own lines on run 21's routed database (eight coefficient macros and hist0 clocked one or two cells
+       earlier, the other three unchanged); planned: run 23's macro-path check
+   * - T7
+     - The tree builder used the root buffer, ``sg13g2_buf_16``, for every level of every tree: 1,983 of them in run
+       21, 89,900 um2 or 4.6 points of the free core. Leaves of ``sg13g2_buf_4`` and levels of ``sg13g2_buf_8``
+       could lengthen the latest group and with it the port budgets.
+     - minor
+     - Root and levels ``sg13g2_buf_8``, leaves ``sg13g2_buf_4``. On a rerun of run 21's placement the tree stage
+       gave the latest ``clk`` group at 5.69 ns against 5.60 ns, and 51,800 um2 of clock buffers against 100,800 um2.
+     - the tree stage on a rerun of run 21's synthesis and placement; planned: run 23's utilization check and port
+       timing

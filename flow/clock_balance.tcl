@@ -7,6 +7,7 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
+source flow/clock_cells.tcl
 
 # a cell between a net and some of its loads, placed at the loads' centre
 set balance_cells 0
@@ -278,9 +279,20 @@ dict for {clock latency} $latest {
 }
 # A macro's read path is its tightest: on cd5cffd's routed database the macros' clock pins came 0.9 to 1.3 ns after
 # their capture registers, which left 0.225 ns to the worst read against at least 1.07 ns on every write and address
-# path but one. The macros are balanced 0.6 ns, one delay cell, ahead of the latest group.
+# path but one. The macros are balanced 0.6 ns, one delay cell, ahead of the latest group, and the ECO moves each
+# macro's clock again on extracted parasitics. Each SRAM has its own gate, so a group is a macro's when any of its
+# sinks is a macro pin: run 21 judged a group by its head alone, advanced no macro, and read coef_b1_hi with 0.300 ns
+# of slack at sign-off, its clock 0.77 ns after its capture registers.
 set macro_advance 0.6
-set macro_groups [lmap group $groups {[[[lindex $group 0 0] getInst] getMaster] isBlock}]
+proc macro_group {group} {
+    foreach iterm [lindex $group 1] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+set macro_groups [lmap group $groups {macro_group $group}]
 foreach pass {1 2} {
     set latencies {}
     foreach group $groups {
@@ -329,33 +341,6 @@ foreach pass {1 2} {
 # A delay cell ahead of a gate switches at every edge, one behind it only while the gate is open. In run 12 the
 # delay cells ahead of the gates took 0.56 mW of the 3.59 mW idle power. Once the groups are balanced, the cells
 # ahead of each gate move behind it as far as its enable's setup slack allows, with 0.3 ns to spare.
-proc single_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return {}
-}
-proc input_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-proc remove_delay_cell {cell} {
-    set in [[$cell findITerm A] getNet]
-    set out [[$cell findITerm X] getNet]
-    foreach iterm [input_loads $out] {
-        $iterm disconnect
-        $iterm connect $in
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $out
-}
 set moved 0
 if {$step > 0.0} {
     foreach gate [$block getInsts] {

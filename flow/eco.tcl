@@ -4,6 +4,7 @@ read_db $::env(FLOW_WORK)/$input.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source flow/rebuffer_chains.tcl
+source flow/clock_cells.tcl
 set block [ord::get_db_block]
 
 proc stamp {step} {
@@ -142,6 +143,98 @@ foreach {mux cells probe} $test_clock_muxes {
     test_clock_arrival $probe after
 }
 
+# SRAM clocks between their write and read paths
+# Each SRAM is clocked behind its own gate, and the tree stage sets that branch by placement estimates, which judge
+# the BIST data paths into the macros about 1.7 ns better than sign-off does (a chain of fanout buffers, run 21:
+# hist1's A_BIST_DIN[4] 2.573 ns at the tree stage, 0.809 ns at sign-off). At run 21's sign-off coef_b1_hi read
+# with 0.300 ns and was written with 3.654 ns, while hist1 read with 1.206 ns. On extracted parasitics, each
+# macro's clock moves by whole delay cells behind or ahead of its gate towards the middle of its worst input slack
+# (macro inputs and the gate's enable) and its worst output slack.
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delay_step 0.62
+proc worst_pin_slack {pins} {
+    set worst 1e30
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+set sram_clock_moves 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set name [$macro getName]
+    set gate [$block findInst [regsub {u_macro$} $name u_gate.u_cell]]
+    if {$gate eq "NULL"} {
+        error "eco: no clock gate found for $name"
+    }
+    set in_pins [list [sta::find_pin "[$gate getName]/GATE"]]
+    set out_pins {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+        if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+        set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+        if {[$iterm isInputSignal]} {
+            lappend in_pins $pin
+        } elseif {[$iterm isOutputSignal]} {
+            lappend out_pins $pin
+        }
+    }
+    set in_slack [worst_pin_slack $in_pins]
+    set out_slack [worst_pin_slack $out_pins]
+    if {$in_slack == 1e30 || $out_slack == 1e30} {
+        error "eco: no timed input or output of $name"
+    }
+    set cells [expr {int(round(($in_slack - $out_slack) / 2.0 / $delay_step))}]
+    set moved 0
+
+    # earlier: delay cells behind the gate, then ahead of it
+    set behind [[$gate findITerm GCLK] getNet]
+    set ahead [[$gate findITerm CLK] getNet]
+    while {$moved < $cells} {
+        set loads [input_loads $behind]
+        if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $delay_cell} {
+            remove_delay_cell [[lindex $loads 0] getInst]
+            incr moved
+            continue
+        }
+        set driver [single_driver $ahead]
+        if {$driver ne {} && [$driver getMaster] eq $delay_cell && [llength [input_loads $ahead]] == 1} {
+            set next [[$driver findITerm A] getNet]
+            remove_delay_cell $driver
+            set ahead $next
+            incr moved
+            continue
+        }
+        break
+    }
+
+    # later: delay cells behind the gate
+    lassign [$gate getLocation] x y
+    while {$moved < -$cells && $moved < 2} {
+        set loads {}
+        foreach iterm [$behind getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        insert_buffer -net [get_nets -of_objects [sta::find_pin "[$gate getName]/GCLK"]] -load_pins $loads \
+            -buffer_cell sg13g2_dlygate4sd3_1 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+        incr moved
+    }
+    if {$cells < 0} {
+        set moved [expr {-$moved}]
+    }
+    puts [format "eco: %s input slack %.3f ns, output slack %.3f ns, %d delay cells wanted, %+d moved" $name \
+        $in_slack $out_slack [expr {-$cells}] [expr {-$moved}]]
+    incr sram_clock_moves [expr {abs($moved)}]
+}
+puts "eco: $sram_clock_moves delay cells moved on SRAM clocks"
+report_state
+
 # repair at extracted parasitics
 # Nets that the resizer changes are estimated from placement, every other net keeps its extracted parasitics.
 # test_mode and scan_en are freed in every mode for the design repair, as at placement, so that their trees are
@@ -177,6 +270,38 @@ stamp repair_setup
 # a fifth and the hold margin 0.1 ns.
 repair_design -slew_margin 20 -cap_margin 20
 stamp repair_design_again
+
+# SRAM outputs over their load limit
+# The design repair leaves nets driven by an SRAM as they are: run 21's sign-off read 68.9 and 66.0 fF on A_DOUT[0]
+# and A_DOUT[2] of u_suppressor.syn at slow, routed 160 um to their registers, against the pins' 64 fF. Every SRAM
+# output loaded with more than four fifths of that gets a buffer beside its pin.
+set sram_output_limit 64e-15
+set sram_outputs 0
+set scene [sta::find_scene func_slow]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set net [get_nets -of_objects $pin]
+        set load [$net capacitance $scene max]
+        if {$load <= 0.8 * $sram_output_limit} continue
+        set loads {}
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                lappend loads [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+            }
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -net $net -load_pins $loads -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name sram_output -net_name sram_output_net
+        puts [format "eco: %s/%s loaded with %.1f fF: buffered" [$inst getName] [[$iterm getMTerm] getName] \
+            [expr {$load * 1e15}]]
+        incr sram_outputs
+    }
+}
+puts "eco: $sram_outputs SRAM outputs buffered"
 # Every hold miss left at sign-off since run 19 is into an SRAM input pin: run 19 A_BM[10] of hist0, run 20 A_DIN[59]
 # of ana, run 21 B_ADDR[7] of coef_b2_hi at -0.038 ns after 0.1 ns of margin here. The wires to the SRAM pins are the
 # ones that the routes below destroy and route again (the pins stand off the track grid), so their hold moves by up
