@@ -307,16 +307,20 @@ puts "eco: $sram_outputs SRAM outputs buffered"
 # ones that the routes below destroy and route again (the pins stand off the track grid), so their hold moves by up
 # to 0.14 ns after this repair. The hold uncertainty at the SRAM clock pins is raised from the SDC's 0.05 ns to
 # 0.25 ns for this repair only; the SRAM write and address paths have about 0.8 ns of setup slack or more (run 19).
-set sram_clock_pins [get_pins {*u_macro/A_CLK *u_macro/B_CLK}]
-if {[llength $sram_clock_pins] != 20} {
-    error "eco: [llength $sram_clock_pins] SRAM clock pins found, 20 expected"
+# The BIST inputs are timed against the macros' own BIST clock pins: with only A_CLK and B_CLK raised, run 22 missed
+# hold by 0.034 ns at B_BIST_ADDR[8] of coef_b2_hi.
+set sram_clock_pins [get_pins {*u_macro/A_CLK *u_macro/B_CLK *u_macro/A_BIST_CLK *u_macro/B_BIST_CLK}]
+if {[llength $sram_clock_pins] != 40} {
+    error "eco: [llength $sram_clock_pins] SRAM clock pins found, 40 expected"
 }
 foreach mode $::modes {
     use_mode $mode
     set_clock_uncertainty -hold 0.25 $sram_clock_pins
 }
 use_mode func
-repair_timing -hold -hold_margin 0.1
+# The hold repair may spend setup slack down to its setup margin: run 22's setup repair reached 0.059 ns, its hold
+# repair left 0.015 ns, and sign-off read -0.031 ns.
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.05
 foreach mode $::modes {
     use_mode $mode
     set_clock_uncertainty -hold 0.05 $sram_clock_pins
