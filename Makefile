@@ -104,17 +104,22 @@ $(FLOW_WORK)/5_2_route.odb: $(FLOW_WORK)/5_1_grt.odb $(STAMPS)/5_2_settings.txt 
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_LOG)/5_2_route.log
 
 # repair at extracted parasitics, routed incrementally
-eco: $(FLOW_WORK)/5_3_eco.odb
+eco: $(FLOW_WORK)/5_4_eco.odb
 
 $(eval $(call content_stamp,5_3_eco,flow/eco.tcl flow/clock_cells.tcl flow/scenes.tcl flow/rebuffer_chains.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
 $(FLOW_WORK)/5_3_eco.odb: $(FLOW_WORK)/5_2_route.odb $(STAMPS)/5_2_settings.txt $(STAMPS)/5_3_eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log
 
+# a second round on the first round's routed result
+$(eval $(call content_stamp,5_4_eco,flow/eco.tcl flow/clock_cells.tcl flow/scenes.tcl flow/rebuffer_chains.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
+$(FLOW_WORK)/5_4_eco.odb: $(FLOW_WORK)/5_3_eco.odb $(STAMPS)/5_4_eco.sha
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_4_eco.log
+
 # fill cells, final views and the GDS with its seal ring
 final: $(FLOW_WORK)/6_final.gds
 
 $(eval $(call content_stamp,6_final,flow/final.tcl flow/scenes.tcl $(wildcard constraints/*.sdc)))
-$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_3_eco.odb $(STAMPS)/6_final.sha
+$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_4_eco.odb $(STAMPS)/6_final.sha
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_LOG)/6_final.log
 
 $(eval $(call content_stamp,6_gds,flow/gds.sh flow/fill.py))

@@ -1,5 +1,8 @@
-set input 5_2_route
-set output 5_3_eco
+# rounds
+# A second round repairs what the first round's routes left, and keeps the test clock muxes and SRAM clocks as set.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+set first_round [expr {$input eq "5_2_route"}]
 read_db $::env(FLOW_WORK)/$input.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
@@ -131,16 +134,18 @@ proc test_clock_arrival {pin_name when} {
     use_mode func
 }
 set dbu [$block getDbUnitsPerMicron]
-foreach {mux cells probe} $test_clock_muxes {
-    test_clock_arrival $probe before
-    lassign [[$block findInst $mux] getLocation] x y
-    for {set i 0} {$i < $cells} {incr i} {
-        set input_net [get_nets -of_objects [get_pins $mux/A1]]
-        insert_buffer -net $input_net -load_pins [get_pins $mux/A1] -buffer_cell sg13g2_dlygate4sd3_1 \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name test_clock_delay -net_name test_clock_delay_net
+if {$first_round} {
+    foreach {mux cells probe} $test_clock_muxes {
+        test_clock_arrival $probe before
+        lassign [[$block findInst $mux] getLocation] x y
+        for {set i 0} {$i < $cells} {incr i} {
+            set input_net [get_nets -of_objects [get_pins $mux/A1]]
+            insert_buffer -net $input_net -load_pins [get_pins $mux/A1] -buffer_cell sg13g2_dlygate4sd3_1 \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name test_clock_delay -net_name test_clock_delay_net
+        }
+        test_clock_arrival $probe after
     }
-    test_clock_arrival $probe after
 }
 
 # SRAM clocks between their write and read paths
@@ -162,77 +167,79 @@ proc worst_pin_slack {pins} {
     }
     return $worst
 }
-set sram_clock_moves 0
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    set name [$macro getName]
-    set gate [$block findInst [regsub {u_macro$} $name u_gate.u_cell]]
-    if {$gate eq "NULL"} {
-        error "eco: no clock gate found for $name"
-    }
-    set in_pins [list [sta::find_pin "[$gate getName]/GATE"]]
-    set out_pins {}
-    foreach iterm [$macro getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
-        if {[string match *CLK [[$iterm getMTerm] getName]]} continue
-        set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
-        if {[$iterm isInputSignal]} {
-            lappend in_pins $pin
-        } elseif {[$iterm isOutputSignal]} {
-            lappend out_pins $pin
+if {$first_round} {
+    set sram_clock_moves 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set name [$macro getName]
+        set gate [$block findInst [regsub {u_macro$} $name u_gate.u_cell]]
+        if {$gate eq "NULL"} {
+            error "eco: no clock gate found for $name"
         }
-    }
-    set in_slack [worst_pin_slack $in_pins]
-    set out_slack [worst_pin_slack $out_pins]
-    if {$in_slack == 1e30 || $out_slack == 1e30} {
-        error "eco: no timed input or output of $name"
-    }
-    set cells [expr {int(round(($in_slack - $out_slack) / 2.0 / $delay_step))}]
-    set moved 0
-
-    # earlier: delay cells behind the gate, then ahead of it
-    set behind [[$gate findITerm GCLK] getNet]
-    set ahead [[$gate findITerm CLK] getNet]
-    while {$moved < $cells} {
-        set loads [input_loads $behind]
-        if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $delay_cell} {
-            remove_delay_cell [[lindex $loads 0] getInst]
-            incr moved
-            continue
-        }
-        set driver [single_driver $ahead]
-        if {$driver ne {} && [$driver getMaster] eq $delay_cell && [llength [input_loads $ahead]] == 1} {
-            set next [[$driver findITerm A] getNet]
-            remove_delay_cell $driver
-            set ahead $next
-            incr moved
-            continue
-        }
-        break
-    }
-
-    # later: delay cells behind the gate
-    lassign [$gate getLocation] x y
-    while {$moved < -$cells && $moved < 2} {
-        set loads {}
-        foreach iterm [$behind getITerms] {
+        set in_pins [list [sta::find_pin "[$gate getName]/GATE"]]
+        set out_pins {}
+        foreach iterm [$macro getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+            if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+            set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
             if {[$iterm isInputSignal]} {
-                lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                lappend in_pins $pin
+            } elseif {[$iterm isOutputSignal]} {
+                lappend out_pins $pin
             }
         }
-        insert_buffer -net [get_nets -of_objects [sta::find_pin "[$gate getName]/GCLK"]] -load_pins $loads \
-            -buffer_cell sg13g2_dlygate4sd3_1 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name sram_clock_delay -net_name sram_clock_delay_net
-        incr moved
+        set in_slack [worst_pin_slack $in_pins]
+        set out_slack [worst_pin_slack $out_pins]
+        if {$in_slack == 1e30 || $out_slack == 1e30} {
+            error "eco: no timed input or output of $name"
+        }
+        set cells [expr {int(round(($in_slack - $out_slack) / 2.0 / $delay_step))}]
+        set moved 0
+
+        # earlier: delay cells behind the gate, then ahead of it
+        set behind [[$gate findITerm GCLK] getNet]
+        set ahead [[$gate findITerm CLK] getNet]
+        while {$moved < $cells} {
+            set loads [input_loads $behind]
+            if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $delay_cell} {
+                remove_delay_cell [[lindex $loads 0] getInst]
+                incr moved
+                continue
+            }
+            set driver [single_driver $ahead]
+            if {$driver ne {} && [$driver getMaster] eq $delay_cell && [llength [input_loads $ahead]] == 1} {
+                set next [[$driver findITerm A] getNet]
+                remove_delay_cell $driver
+                set ahead $next
+                incr moved
+                continue
+            }
+            break
+        }
+
+        # later: delay cells behind the gate
+        lassign [$gate getLocation] x y
+        while {$moved < -$cells && $moved < 2} {
+            set loads {}
+            foreach iterm [$behind getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                }
+            }
+            insert_buffer -net [get_nets -of_objects [sta::find_pin "[$gate getName]/GCLK"]] -load_pins $loads \
+                -buffer_cell sg13g2_dlygate4sd3_1 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+            incr moved
+        }
+        if {$cells < 0} {
+            set moved [expr {-$moved}]
+        }
+        puts [format "eco: %s input slack %.3f ns, output slack %.3f ns, %d delay cells wanted, %+d moved" $name \
+            $in_slack $out_slack [expr {-$cells}] [expr {-$moved}]]
+        incr sram_clock_moves [expr {abs($moved)}]
     }
-    if {$cells < 0} {
-        set moved [expr {-$moved}]
-    }
-    puts [format "eco: %s input slack %.3f ns, output slack %.3f ns, %d delay cells wanted, %+d moved" $name \
-        $in_slack $out_slack [expr {-$cells}] [expr {-$moved}]]
-    incr sram_clock_moves [expr {abs($moved)}]
+    puts "eco: $sram_clock_moves delay cells moved on SRAM clocks"
 }
-puts "eco: $sram_clock_moves delay cells moved on SRAM clocks"
 report_state
 
 # repair at extracted parasitics
