@@ -171,7 +171,8 @@ that does not exist yet is marked as planned.
        coef_b1_hi was clocked 0.77 ns after its capture registers (read path 0.300 ns at sign-off).
      - serious
      - A group is a macro's when any of its sinks is a macro pin (``flow/clock_balance.tcl``).
-     - planned: run 23's clock tree stage and the macro-path check on its final database
+     - run 23: the ECO found every coefficient macro's read at 1.07 to 2.0 ns before moving any clock, and the
+       macro-path check passed on its final database (worst 0.717 ns, a write into ``hist1``)
    * - T6
      - Centring each macro's clock between its write and read slack at the tree stage, as first proposed, would rely on
        placement estimates that put hist1's worst write (``A_BIST_DIN[4]``, from the BIST data register through a
@@ -181,7 +182,8 @@ that does not exist yet is marked as planned.
      - The ECO moves each SRAM's clock by whole delay cells behind or ahead of its gate on extracted parasitics, where
        its figures agree with sign-off's (coef_b1_hi read 0.293 ns against 0.300 ns on run 21's routed database).
      - the ECO's own lines on run 21's routed database (eight coefficient macros and hist0 clocked one or two cells
-       earlier, the other three unchanged); planned: run 23's macro-path check
+       earlier, the other three unchanged); run 23's ECO moved six coefficient macros' clocks one cell earlier and kept
+       the four 1P macros' and its macro-path check passed
    * - T7
      - The tree builder used the root buffer, ``sg13g2_buf_16``, for every level of every tree: 1,983 of them in run
        21, 89,900 um2 or 4.6 points of the free core. Leaves of ``sg13g2_buf_4`` and levels of ``sg13g2_buf_8``
@@ -189,5 +191,5 @@ that does not exist yet is marked as planned.
      - minor
      - Root and levels ``sg13g2_buf_8``, leaves ``sg13g2_buf_4``. On a rerun of run 21's placement the tree stage
        gave the latest ``clk`` group at 5.69 ns against 5.60 ns, and 51,800 um2 of clock buffers against 100,800 um2.
-     - the tree stage on a rerun of run 21's synthesis and placement; planned: run 23's utilization check and port
-       timing
+     - the tree stage on a rerun of run 21's synthesis and placement; run 23: utilization 62.1% (clock buffers 2.57
+       points against 5.10), port skew and output timing pass in every mode

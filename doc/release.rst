@@ -8,26 +8,22 @@ commit's final database. Everything in it can be rebuilt from a clean checkout w
 Identification
 --------------
 
-Release 1.0 has not been made, because the design is not signed off. The release run has been made once: run 21,
-``make signoff NUM_CORES=10`` from a clean checkout of commit ``eba57bf`` (``runs/r21_release_run.rst``). Its sign-off
-verdict is ``SIGNOFF FAIL``: 25 checks pass, drc and lvs among them; electrical fails only on a pending row that no
-longer covers anything (removed since), and slack, clocks and routing are open. ``signoff run
-signoff/musselshell.toml --release`` on the same checkout and build gave ``SIGNOFF FAIL``: failed routing, slack,
-clocks, electrical and record.
+Release 1.0 has not been made, because the design is not signed off. The release run is run 23, ``make signoff
+NUM_CORES=10`` from a clean checkout of commit ``fab27fe`` (``runs/r23_release_run.rst``). Its sign-off verdict is
+``SIGNOFF FAIL``: 26 checks pass, drc, lvs, clocks, power, ir, gatesim and equiv among them; slack fails at one
+endpoint, and electrical and routing are open under their 'tool:' rows. Every project check passes. ``signoff run
+signoff/musselshell.toml --release`` on the same checkout and build is recorded with the run.
 
-Open rows of run 21, with their figures and causes (``signoff/pending``):
+Open items of run 23, with their figures and causes (``signoff/pending``):
 
-* setup -0.026 ns at 2 endpoints (``u_suppressor.out_sample[3]`` to ``u_dt_seq.sout_code[0]``): logic depth before a
-  bridge crossing; the ECO repaired to 0.001 ns before its routes.
-* hold -0.038 ns at 3 SRAM address pins at fast: the ECO routes the wires to the SRAM pins again after its hold repair.
-* port skew 1.2039 ns against 1.2 ns in shift and capture: the SPI registers, clocked through the SPI test clock mux,
-  come 1.2 ns before the mean of the port registers.
+* setup -0.149 ns at slow in func and bist, at one endpoint (``u_suppressor.out_sample[3]`` to
+  ``u_dt_seq.sout_code[0]``): the ECO repaired it to +0.067 ns, and its routes made one net from a
+  ``sg13g2_nand3_1`` 145 fF long. A second ECO round (``df9324a``, run 24 on run 23's database) left -0.095 ns.
 * electrical capacitance and routing top_layer: 'tool:' rows, with ``scripts/check_pad_load.tcl`` and
-  ``scripts/check_route_layers.tcl`` standing in; both pass on run 21.
+  ``scripts/check_route_layers.tcl`` standing in; both pass on run 23. With the capacitance row removed, one logic pin
+  is also over its limit (``trunk_enable``'s driver, 321 fF against 300 fF).
 
-The project's own checks fail on macro read paths (0.300 ns against 0.5 ns) and utilization (64.7% against the bound
-of 62.4%). Commit ``50fc100`` changes the ECO for the setup, hold and port skew rows; no run has shown its effect.
-Run 21's views were built, and ``make check-views`` read each of them back and passed (``runs/r21_release_run.rst``).
+Run 23's views were built, and ``make check-views`` read each of them back and passed.
 
 Contents
 --------

@@ -13,7 +13,7 @@ Scan chains
 
 Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, a few sized up to ``sg13g2_sdfrbpq_2``) in one of four
 chains, and the chain lengths lie within 5% of each other so that they fit the tester's four channels. The figures are
-those of run 19's final netlist, read by ``scripts/check_scan_chains.py``.
+those of run 23's final netlist, read by ``scripts/check_scan_chains.py``.
 
 ===== ====================== ======================== =========== ======= ===================================
 chain scan input (pin)       scan output (pin)        flip-flops  lockup  clock trees in shift order
@@ -21,9 +21,9 @@ chain scan input (pin)       scan output (pin)        flip-flops  lockup  clock 
 ===== ====================== ======================== =========== ======= ===================================
 0     ``scan_in[0]`` (20)    ``scan_out[0]`` (30)     2,084       2       ``clk``, ``spi_sclk``, ``spi_sclk``
                                                                           falling edge, ``clk``
-1     ``scan_in[1]`` (21)    ``scan_out[1]`` (31)     2,083       2       ``clk``, ``tdm_clk``, ``clk``
+1     ``scan_in[1]`` (21)    ``scan_out[1]`` (31)     2,085       2       ``clk``, ``tdm_clk``, ``clk``
 2     ``scan_in[2]`` (28)    ``scan_out[2]`` (32)     2,084       0       ``clk``
-3     ``scan_in[3]`` (29)    ``scan_out[3]`` (33)     2,083       0       ``clk``
+3     ``scan_in[3]`` (29)    ``scan_out[3]`` (33)     2,084       0       ``clk``
 ===== ====================== ======================== =========== ======= ===================================
 
 A load or unload takes as many shift cycles as the longest chain has flip-flops. The chains are direct, with no
@@ -150,8 +150,8 @@ run                                          models                             
 bench ``+test=bist``: BIST started over SPI  RTL with the kit's SRAM simulation models     passes (run 16)
 during full load, result read over SPI and
 on the pad
-sign-off ``gatesim``: every bench run, the   synthesised and final netlists, kit cell and passes, 18 of 18 items
-BIST run included, from three random starts  SRAM models, no delays                       (run 19)
+sign-off ``gatesim``: every bench run, the   synthesised and final netlists, kit cell and passes, 24 of 24 items
+BIST run included, from three random starts  SRAM models, no delays                       (run 23)
 and from all ones
 ``tests/bist_fault``: a stuck-at cell in     RTL with the kit's SRAM models, one macro    fails as planted: STATUS,
 ``coef_b2_hi``, ``hist1`` and ``syn`` in     faulty at a time                             ``BIST_MAP`` and ``bist_fail``
@@ -159,7 +159,7 @@ turn                                                                            
 ``tests/unit/ec_bist_tb.sv``: the engine     RTL of the BIST engine with behavioural      passes, 10,250 cycles a run
 alone, clean and with a stuck macro          macros in the testbench
 ``tests/scan_shift``: a pattern shifted      final netlist with the kit's cell models     passes, every chain, no
-through every chain                          (Icarus), no delays                          mismatch (run 19)
+through every chain                          (Icarus), no delays                          mismatch (run 23)
 ============================================ ============================================ ==============================
 
 Not done: no ATPG patterns or fault coverage, no simulation of a capture cycle, no at-speed test, no timing-annotated

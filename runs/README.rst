@@ -32,6 +32,8 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 19    sign-off, no drc       -0.342   -0.844   -0.010  0          0     1,015,574    r19_bridge_repeaters.rst
 20    sign-off, timing only  -0.201   -0.510   -0.012  0          0     1,014,544    r20_trunk_gate.rst
 21    make signoff, whole    -0.026   -0.034   -0.038  0          0     1,014,544    r21_release_run.rst
+22    ECO of 50fc100 on 21   -0.031   -0.052   -0.034  0          0     1,014,544    r23_release_run.rst
+23    make signoff, whole    -0.149   -0.149   met     0          0     1,014,544    r23_release_run.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Run 14's second row is its whole sign-off run, at the slow corner with sign-off's scaled wire capacitance; its hold
@@ -54,6 +56,11 @@ stopped in its first ECO round.
 Run 21 is ``make signoff NUM_CORES=10`` from a clean checkout of ``eba57bf``: every stage from synthesis, the views,
 the whole sign-off run with ``--record`` and the project's own checks (``r21_release_run.rst``, with its stage times).
 Run 20b, in the same record, is the ECO of ``eba57bf`` on run 20's routed database.
+
+Run 22 is the ECO stage of ``50fc100`` on run 21's routed database, with the final stage and a sign-off run of slack,
+clocks and electrical. Run 23 is ``make signoff NUM_CORES=10`` from a clean checkout of ``fab27fe``, the release run
+(``r23_release_run.rst``, with its stage times), and run 24 a second ECO round on run 23's routed result, recorded in
+the same file.
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
 repair, so its slack is the unrepaired figure. In run 06 the core is 2,260.32 x 2,294.46 um and the die 3,020 um
