@@ -12,7 +12,8 @@ Release 1.0 has not been made, because the design is not signed off. The release
 NUM_CORES=10`` from a clean checkout of commit ``fab27fe`` (``runs/r23_release_run.rst``). Its sign-off verdict is
 ``SIGNOFF FAIL``: 26 checks pass, drc, lvs, clocks, power, ir, gatesim and equiv among them; slack fails at one
 endpoint, and electrical and routing are open under their 'tool:' rows. Every project check passes. ``signoff run
-signoff/musselshell.toml --release`` on the same checkout and build is recorded with the run.
+signoff/musselshell.toml --release`` on the same checkout and build gave ``SIGNOFF FAIL``: 27 passed, failed routing,
+slack and electrical (its first attempt was stopped by the out-of-memory killer, see the run's record).
 
 Open items of run 23, with their figures and causes (``signoff/pending``):
 

@@ -173,3 +173,18 @@ found), the LEF, both netlists and every corner's SPEF, and the Liberty clock-to
 spi_miso within sign-off's port figures at each corner (slow: 8.206, 8.002 and 7.342 ns in the model, 8.931, 8.717 and
 8.090 ns at sign-off); its planted mismatch case failed as meant. The pad list was regenerated from run 23's final
 database (no change) and the layout picture redrawn from it.
+
+The release run
+---------------
+
+The first ``signoff run signoff/musselshell.toml --release`` on run 23's checkout and build started at 17:52, beside
+run 23's own sign-off run, a sign-off run of electrical and routing and run 24. At 18:10, after its routing item,
+the kernel's out-of-memory killer stopped it (``Out of memory: Killed process ... (python3)``, 13.4 GB resident), so it
+gave no verdict. Four sign-off and flow runs side by side needed more than the machine's 47 GB. Until then it had
+the verdicts of run 23's own sign-off run: slack, electrical and routing failed (the release holds open rows as
+failures), and the 21 other checks that it had reached passed.
+
+It was run again alone from 20:00 (its own ``--out``) and gave ``SIGNOFF FAIL musselshell (not signed off): 27 passed;
+failed: routing, slack, electrical``, in 45 minutes (drc 2,438 s, lvs 1,984 s). Record passes (16 of 16), since run
+23's ``--record`` had written ``runs/signoff.csv``. Slack fails on the setup endpoint, and electrical and routing on
+their 'tool:' rows, which the release holds as failures.
