@@ -10,6 +10,27 @@ source flow/rebuffer_chains.tcl
 source flow/clock_cells.tcl
 set block [ord::get_db_block]
 
+# estimates at sign-off's corner scales
+# Sign-off reads slow with the extracted wire capacitance scaled by 1.12 and fast by 0.88 (rc_scale in scenes.tcl),
+# and the platform's per-micron values estimate every scene alike. Run 23's ECO repaired to +0.067 ns at slow and
+# its routes read -0.149 ns: the repair had swapped the pins of a 711 um net from a sg13g2_nand3_1 (_164744_ in
+# u_suppressor to u_dt_seq.sout_code[0]), estimated it at 126 fF from placement and at 1.373 ns, and the slow
+# extraction gave 145 fF and 1.584 ns. Over the 3,845 nets of 100 um or more of run 23's final database, the slow
+# extraction read 1.089 times the estimated capacitance, and 1.12 times is the scale itself. Nets that the repair
+# changes are estimated with each corner's scale.
+foreach scene [sta::scenes] {
+    set scale [dict get $::rc_scale [lindex [split $scene _] end]]
+    set signal_r [est::wire_signal_resistance $scene]
+    set signal_c [expr {[est::wire_signal_capacitance $scene] * $scale}]
+    set clock_r [est::wire_clk_resistance $scene]
+    set clock_c [expr {[est::wire_clk_capacitance $scene] * $scale}]
+    est::set_h_wire_signal_rc_cmd $scene $signal_r $signal_c
+    est::set_v_wire_signal_rc_cmd $scene $signal_r $signal_c
+    est::set_h_wire_clk_rc_cmd $scene $clock_r $clock_c
+    est::set_v_wire_clk_rc_cmd $scene $clock_r $clock_c
+    puts [format "eco: %s estimates signal wires at %.4f fF/um" $scene [expr {$signal_c * 1e9}]]
+}
+
 proc stamp {step} {
     puts "eco: $step at [clock format [clock seconds] -format %T]"
 }
@@ -86,6 +107,16 @@ dict for {name copy} $routed_wires {
 }
 stamp extracted
 report_state
+
+# A second round whose input already meets setup, hold and the capacitance limits in every scene leaves it as it is,
+# since each round's routes destroy and route again the wires to the off-grid macro and pad pins (about 3,300 nets,
+# 35 to 55 minutes in run 24).
+if {!$first_round && [sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count min] == 0 \
+        && [sta::max_capacitance_violation_count] == 0} {
+    file copy -force $::env(FLOW_WORK)/$input.odb $::env(FLOW_WORK)/$output.odb
+    puts "eco: $input meets setup, hold and capacitance: copied to $output unchanged"
+    exit 0
+}
 
 # insert_buffer appends the same number to the cell's and the net's names, so that a net named like its buffer is a
 # cell and a signal of one name in the netlist, which sign-off's netlist reader refuses: run 16's SPI test clock delay
@@ -277,6 +308,48 @@ stamp repair_setup
 # a fifth and the hold margin 0.1 ns.
 repair_design -slew_margin 20 -cap_margin 20
 stamp repair_design_again
+
+# drivers over their capacitance limit on extracted wires
+# The design repair buffers along a net's estimated tree, which reads a detoured route at about half its extracted
+# load: run 23's trunk_enable, from a sg13g2_inv_1 875 um to the trunk clock gate, was estimated at 178 fF and
+# extracted at 321 fF against the cell's 300 fF limit, and both repairs above left it. Each cell still over its limit
+# at slow is replaced by the next drive strength of its family whose limit keeps the load as read here under four
+# fifths of it; the slow Liberty's limits grow with the drive (0.3 pF for sg13g2_inv_1, 0.6 for _2, 1.2 for _4).
+proc upsize_capacitance_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -digits 4 -scenes [sta::find_scene func_slow]
+    set report [sta::redirect_string_end]
+    set upsized 0
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin_name limit load]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> family strength] || [[$inst getMaster] isPad]} {
+            puts "eco: $pin_name carries $load pF against $limit pF: $master has no stronger size here"
+            continue
+        }
+        set chosen ""
+        foreach size {2 4 8 16} {
+            if {$size <= $strength || [[ord::get_db] findMaster ${family}_$size] eq "NULL"} continue
+            if {0.8 * $limit * $size / $strength >= $load} {
+                set chosen ${family}_$size
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            puts "eco: $pin_name carries $load pF against $limit pF: no size of $family keeps it under four fifths"
+            continue
+        }
+        replace_cell [$inst getName] [lindex [get_lib_cells */$chosen] 0]
+        puts "eco: $pin_name carries $load pF against $limit pF: $master replaced by $chosen"
+        incr upsized
+    }
+    puts "eco: $upsized drivers over their capacitance limit upsized"
+}
+upsize_capacitance_violators
 
 # SRAM outputs over their load limit
 # The design repair leaves nets driven by an SRAM as they are: run 21's sign-off read 68.9 and 66.0 fF on A_DOUT[0]
