@@ -15,9 +15,9 @@ set block [ord::get_db_block]
 # and the platform's per-micron values estimate every scene alike. Run 23's ECO repaired to +0.067 ns at slow and
 # its routes read -0.149 ns: the repair had swapped the pins of a 711 um net from a sg13g2_nand3_1 (_164744_ in
 # u_suppressor to u_dt_seq.sout_code[0]), estimated it at 126 fF from placement and at 1.373 ns, and the slow
-# extraction gave 145 fF and 1.584 ns. Over the 3,845 nets of 100 um or more of run 23's final database, the slow
-# extraction read 1.089 times the estimated capacitance, and 1.12 times is the scale itself. Nets that the repair
-# changes are estimated with each corner's scale.
+# extraction gave 145 fF and 1.584 ns. Over the 7,866 signal nets of 100 um or more of half perimeter on run 23's
+# final database, the slow extraction read 1.093 times the estimated capacitance (median 1.089), about the scale
+# itself. Nets that the repair changes are estimated with each corner's scale.
 foreach scene [sta::scenes] {
     set scale [dict get $::rc_scale [lindex [split $scene _] end]]
     set signal_r [est::wire_signal_resistance $scene]
@@ -114,6 +114,9 @@ report_state
 if {!$first_round && [sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count min] == 0 \
         && [sta::max_capacitance_violation_count] == 0} {
     file copy -force $::env(FLOW_WORK)/$input.odb $::env(FLOW_WORK)/$output.odb
+    # The copy keeps its source's time to the second, older than the source itself, and make then took the round as
+    # not done: run 26's make signoff ran it again before the own checks.
+    file mtime $::env(FLOW_WORK)/$output.odb [clock seconds]
     puts "eco: $input meets setup, hold and capacitance: copied to $output unchanged"
     exit 0
 }
