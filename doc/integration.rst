@@ -15,8 +15,8 @@ Outline
 ============================== =====================================================================================
 item                           value
 ============================== =====================================================================================
-die                            3,050 x 3,050 um, with seal ring and metal and active fill (run 23)
-core                           2,320.32 x 2,313.36 um, 5.37 mm2 (run 23)
+die                            3,050 x 3,050 um, with seal ring and metal and active fill (run 26)
+core                           2,320.32 x 2,313.36 um, 5.37 mm2 (run 26)
 pads                           48, twelve on each side, 80 x 180 um pad cells of the kit's 3.3 V I/O library
 bond pads                      70 x 70 um on TopMetal2, 191 um apart along each side, 70 um from the die edge
 metal layers                   signals on Metal2 to Metal5, the supply grid on TopMetal1 and TopMetal2
@@ -101,12 +101,12 @@ Power and IR drop
 ================================================= ============= ====================================================
 figure                                            value         run and source
 ================================================= ============= ====================================================
-standard-cell power, full load, typical corner    11.552 mW     run 23, ``scripts/idle_power.sh`` on the bench's
+standard-cell power, full load, typical corner    11.547 mW     run 26, ``scripts/idle_power.sh`` on the bench's
                                                                 sustained workload
-standard-cell power, idle, typical corner         0.983 mW      run 23, every channel disabled and frames running
-idle against full load                            8.5%          run 23, limit 15%
-power at full load, sign-off                      14.337 mW     run 23, sign-off ``power`` at typical
-static IR drop per rail                           within 3%     run 23, sign-off ``ir`` passes
+standard-cell power, idle, typical corner         0.978 mW      run 26, every channel disabled and frames running
+idle against full load                            8.5%          run 26, limit 15%
+power at full load, sign-off                      14.332 mW     run 26, sign-off ``power`` at typical
+static IR drop per rail                           within 3%     run 26, sign-off ``ir`` passes
 ================================================= ============= ====================================================
 
 The power figures cover the standard cells alone. They come from the activity of the bench's workload and idle runs on
@@ -188,15 +188,14 @@ expected at 104 MHz, and it points to a clock or frame-pulse fault on the board.
 Known limits
 ------------
 
-These hold for run 23, the release run.
+These hold for run 26, the release run.
 
-* Setup at the slow corner misses by 0.149 ns in func and bist at one endpoint (``u_suppressor.out_sample[3]`` to
-  ``u_dt_seq.sout_code[0]``). At 1.08 V and 125 C with 5% on-chip variation the core does not reach 104 MHz on that
-  path. Hold, output timing and port skew pass in every mode.
+* Timing at the slow corner (1.08 V, 125 C, 5% on-chip variation) meets 104 MHz in every mode with 0.037 ns of
+  setup slack at its worst endpoint (``u_suppressor.out_sample[3]`` to ``u_dt_seq.sout_code[0]``); hold has 0.079 ns at
+  its worst. Output timing and port skew pass in every mode.
 * The three-state pads' board pins carry 10.25 pF (10 pF of board and 0.25 pF of the pad's own pin) against their
-  Liberty tables, which end at 10 pF. The driver of ``trunk_enable`` carries 321 fF against its 300 fF limit at slow.
-  Every other slew and capacitance limit is met.
-* The paths into and out of the macros keep at least 0.717 ns of setup slack at sign-off's slow corner and parasitics.
+  Liberty tables, which end at 10 pF. Every other slew and capacitance limit is met.
+* The paths into and out of the macros keep at least 0.780 ns of setup slack at sign-off's slow corner and parasitics.
 * Idle standard-cell power is 8.5% of full load.
 
-DRC found no marker and LVS found no difference in run 23's GDS.
+DRC found no marker and LVS found no difference in run 26's GDS.

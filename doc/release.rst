@@ -8,23 +8,25 @@ commit's final database. Everything in it can be rebuilt from a clean checkout w
 Identification
 --------------
 
-Release 1.0 has not been made, because the design is not signed off. The release run is run 23, ``make signoff
-NUM_CORES=10`` from a clean checkout of commit ``fab27fe`` (``runs/r23_release_run.rst``). Its sign-off verdict is
-``SIGNOFF FAIL``: 26 checks pass, drc, lvs, clocks, power, ir, gatesim and equiv among them; slack fails at one
-endpoint, and electrical and routing are open under their 'tool:' rows. Every project check passes. ``signoff run
-signoff/musselshell.toml --release`` on the same checkout and build gave ``SIGNOFF FAIL``: 27 passed, failed routing,
-slack and electrical (its first attempt was stopped by the out-of-memory killer, see the run's record).
+Release 1.0 is commit ``e6bc526``. Its release run is run 26, ``make signoff NUM_CORES=10`` from a clean checkout of
+commit ``6bdc927``, whose checkout moved to ``e6bc526`` during the ECO stage, before the views and the sign-off run; the
+two commits differ only in ``signoff/pending`` (``runs/r25_estimate_scale.rst``). It took 3 h 26 min.
 
-Open items of run 23, with their figures and causes (``signoff/pending``):
+The design is not signed off in the sign-off command's terms: its verdict is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``.
+27 checks pass, slack (setup +0.037 ns at slow, hold +0.079 ns), clocks, drc, lvs, power, ir, gatesim, equiv and rtl
+among them, and the only open items are the two 'tool:' rows below. Every project check passes. ``signoff run
+signoff/musselshell.toml --release`` on the same checkout and build gave ``SIGNOFF FAIL``: 28 passed; failed: routing and electrical, the two rows that
+the release holds as failures; record passed (16 of 16).
 
-* setup -0.149 ns at slow in func and bist, at one endpoint (``u_suppressor.out_sample[3]`` to
-  ``u_dt_seq.sout_code[0]``): the ECO repaired it to +0.067 ns, and its routes made one net from a
-  ``sg13g2_nand3_1`` 145 fF long. A second ECO round (``df9324a``, run 24 on run 23's database) left -0.095 ns.
-* electrical capacitance and routing top_layer: 'tool:' rows, with ``scripts/check_pad_load.tcl`` and
-  ``scripts/check_route_layers.tcl`` standing in; both pass on run 23. With the capacitance row removed, one logic pin
-  is also over its limit (``trunk_enable``'s driver, 321 fF against 300 fF).
+Open items of run 26, with their figures and causes (``signoff/pending``):
 
-Run 23's views were built, and ``make check-views`` read each of them back and passed.
+* electrical capacitance ('tool:'): the three tri-state pads' pins carry 10.25 pF, the board's 10 pF and the pad's own
+  0.25 pF, against their tables' 10 pF. ``scripts/check_pad_load.tcl`` stands in and passes. No other pin is over its
+  limit (run 25's sign-off lists the three pads alone).
+* routing top_layer ('tool:'): the command counts the 24 bond-pad ports on TopMetal2. ``scripts/check_route_layers.tcl``
+  stands in and passes: every signal wire and via is on Metal1 to Metal5.
+
+Run 26's views were built, and ``make check-views`` read each of them back and passed.
 
 Contents
 --------

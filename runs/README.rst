@@ -34,6 +34,8 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 21    make signoff, whole    -0.026   -0.034   -0.038  0          0     1,014,544    r21_release_run.rst
 22    ECO of 50fc100 on 21   -0.031   -0.052   -0.034  0          0     1,014,544    r23_release_run.rst
 23    make signoff, whole    -0.149   -0.149   met     0          0     1,014,544    r23_release_run.rst
+25    ECO of 6bdc927 on 23   +0.037   0.000    +0.079  0          0     1,014,544    r25_estimate_scale.rst
+26    make signoff, whole    +0.037   0.000    +0.079  0          0     1,014,544    r25_estimate_scale.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Run 14's second row is its whole sign-off run, at the slow corner with sign-off's scaled wire capacitance; its hold
@@ -59,8 +61,13 @@ Run 20b, in the same record, is the ECO of ``eba57bf`` on run 20's routed databa
 
 Run 22 is the ECO stage of ``50fc100`` on run 21's routed database, with the final stage and a sign-off run of slack,
 clocks and electrical. Run 23 is ``make signoff NUM_CORES=10`` from a clean checkout of ``fab27fe``, the release run
-(``r23_release_run.rst``, with its stage times), and run 24 a second ECO round on run 23's routed result, recorded in
+until run 26 (``r23_release_run.rst``, with its stage times), and run 24 a second ECO round on run 23's routed result, recorded in
 the same file.
+
+Run 25 is the ECO stage of ``6bdc927`` on run 23's routed database, with the final stage and a sign-off run of slack
+and electrical. Run 26 is ``make signoff NUM_CORES=10`` from a clean checkout of ``6bdc927`` (moved to ``e6bc526``,
+which changes only ``signoff/pending``, before its sign-off run), the release run, with ``SIGNOFF OPEN``
+(``r25_estimate_scale.rst``, with its stage times). Hold in both rows is the worst over every mode and corner.
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
 repair, so its slack is the unrepaired figure. In run 06 the core is 2,260.32 x 2,294.46 um and the die 3,020 um
