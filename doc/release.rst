@@ -28,6 +28,9 @@ Open items of run 26, with their figures and causes (``signoff/pending``):
 
 Run 26's views were built, and ``make check-views`` read each of them back and passed.
 
+Commit ``e9180b3``, after the release, changes only the time stamp of the second ECO round's unchanged copy and a
+comment in ``flow/eco.tcl``; it has not been run through the flow.
+
 Contents
 --------
 
