@@ -1,0 +1,424 @@
+proc fail {text} {
+    puts "clock_report: FAIL $text"
+    exit 1
+}
+proc env_or {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+# session: sign-off's slow corner, or a flow database with placement parasitics
+set mode func
+if {[info exists ::env(CLOCK_REPORT_SIGNOFF)]} {
+    set out $::env(CLOCK_REPORT_SIGNOFF)
+    source flow/signoff_session.tcl
+    set session "sign-off's $corner session of $mode, parasitics $spef"
+} else {
+    set odb [env_or CLOCK_REPORT_ODB build/flow/6_final.odb]
+    if {![file exists $odb]} {
+        fail "$odb does not exist"
+    }
+    foreach lib $::env(SLOW_LIB_FILES) {
+        read_liberty $lib
+    }
+    read_db $odb
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source flow/clock_rc.tcl
+    set ::clock_tree_built 1
+    read_sdc [env_or CLOCK_REPORT_SDC constraints/musselshell_func.sdc]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set session "$odb at the slow Liberty, placement parasitics"
+}
+set block [ord::get_db_block]
+puts "clock_report: $session"
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    if {$count % 2} {
+        return [lindex $sorted [expr {$count / 2}]]
+    }
+    expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}
+}
+proc value_or {dictionary key default} {
+    expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : $default}
+}
+proc mean {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    expr {[llength $values] ? $sum / [llength $values] : 0.0}
+}
+proc pin_arrival {iterm {inverted 0}} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        fail "no timing pin $name"
+    }
+    set arrival [get_property $pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" || abs($arrival) > 1e6} {
+        fail "no clock arrival at $name"
+    }
+    return $arrival
+}
+proc pin_has_clock {iterm clock} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    expr {$clock in [lmap c [get_property $pin clocks] {get_name $c}]}
+}
+
+# kinds of cell on a clock path
+proc cell_kind {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        return macro
+    }
+    switch -glob -- $name {
+        sg13g2_IOPad* { return pad }
+        sg13g2_slgcp_* - sg13g2_lgcp_* {
+            return [expr {[string match u_trunk_gate.* [$inst getName]] ? "trunk gate" : "group gate"}]
+        }
+        sg13g2_buf_* - sg13g2_inv_* { return buffer }
+        sg13g2_dlygate* { return delay }
+        sg13g2_mux* { return mux }
+        sg13g2_antenna* - sg13g2_fill* - sg13g2_decap* { return none }
+        sg13g2_dllrq_* - sg13g2_dlhq_* - sg13g2_dlhrq_* - sg13g2_dllr* - sg13g2_dlh* { return latch }
+        sg13g2_sdf* - sg13g2_df* { return flop }
+    }
+    return other
+}
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+# forward walk of each clock's network from its source port
+# A cell is labelled by the last gate ahead of it and its level below that gate, counting buffers and delay cells.
+# Arrivals are those of the source's rising edge, so a pin behind an inverter is read at its falling edge.
+set cells {}
+set sinks {}
+set seen [dict create]
+proc walk {net clock context level driver_arrival {inverted 0} {gate {}}} {
+    global cells sinks seen
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set kind [cell_kind $inst]
+        set pin [[$iterm getMTerm] getName]
+        switch -- $kind {
+            none continue
+            flop - latch {
+                if {$pin ni {CLK GATE GATE_N}} continue
+                lappend sinks [list $clock [expr {$kind eq "flop" ? "registers" : "latches"}] \
+                    "[$inst getName]/$pin" [pin_arrival $iterm $inverted] $context $gate]
+                continue
+            }
+            macro {
+                if {![string match *CLK $pin]} continue
+                lappend sinks [list $clock macros "[$inst getName]/$pin" [pin_arrival $iterm $inverted] $context $gate]
+                continue
+            }
+            other {
+                puts "clock_report: note: [$inst getName]/$pin ([[$inst getMaster] getName]) is a load of clock net\
+                    [$net getName] and ends the walk"
+                continue
+            }
+        }
+        if {$kind in {"trunk gate" "group gate"} && $pin ne "CLK"} continue
+        if {$kind eq "mux" && ![pin_has_clock $iterm $clock]} continue
+        set output [output_iterm $inst]
+        if {$output eq {}} continue
+        if {$kind eq "mux" && ![pin_has_clock $output $clock]} continue
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set in [pin_arrival $iterm $inverted]
+        set next_inverted [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
+        set out [pin_arrival $output $next_inverted]
+        switch -- $kind {
+            pad - mux {
+                set label $kind
+                set next_context $context
+                set next_level $level
+            }
+            "trunk gate" - "group gate" {
+                set label $kind
+                set next_context $kind
+                set next_level 0
+            }
+            default {
+                set next_level [expr {$level + 1}]
+                set label "below $context, level $next_level"
+                set next_context $context
+            }
+        }
+        lappend cells [list $clock $label [$inst getName] [[$inst getMaster] getName] $kind \
+            [expr {$in - $driver_arrival}] [expr {$out - $in}] $out]
+        set next_gate [expr {$kind in {"trunk gate" "group gate"} ? [list [$inst getName] $in] : $gate}]
+        walk [$output getNet] $clock $next_context $next_level $out $next_inverted $next_gate
+    }
+}
+foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    set name [get_name $clock]
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1} {
+        fail "clock $name has [llength $sources] sources"
+    }
+    set port [$block findBTerm [get_full_name [lindex $sources 0]]]
+    if {$port eq "NULL"} {
+        fail "clock $name has no port"
+    }
+    walk [$port getNet] $name root 0 0.0
+}
+if {[llength $sinks] == 0} {
+    fail "no clock sinks found"
+}
+
+# planned offsets: the SRAMs' advance and the registers that drive output pads
+# Any other group is held to the register spread.
+set clocks [lsort -unique [lmap sink $sinks {lindex $sink 0}]]
+puts "\nsink arrival at slow, ns"
+puts [format "%-10s %-10s %6s %8s %8s %8s %8s" clock group sinks min median max spread]
+set figures [dict create]
+foreach clock $clocks {
+    foreach group {registers latches macros} {
+        set arrivals {}
+        foreach sink $sinks {
+            if {[lindex $sink 0] eq $clock && [lindex $sink 1] eq $group} {
+                lappend arrivals [lindex $sink 3]
+            }
+        }
+        if {[llength $arrivals] == 0} continue
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        set middle [median $arrivals]
+        dict set figures $clock $group [list [llength $arrivals] $low $middle $high [expr {$high - $low}]]
+        puts [format "%-10s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $clock $group [llength $arrivals] $low $middle $high \
+            [expr {$high - $low}]]
+    }
+}
+if {![dict exists $figures clk registers]} {
+    fail "no register sinks on clk"
+}
+
+# earliest and latest register sinks of clk
+set clk_registers [lsort -real -index 3 [lmap sink $sinks {
+    if {[lindex $sink 0] ne "clk" || [lindex $sink 1] ne "registers"} continue
+    set sink
+}]]
+foreach {label sink} [list earliest [lindex $clk_registers 0] latest [lindex $clk_registers end]] {
+    puts [format "clk %s register sink %s at %.3f ns" $label [lindex $sink 2] [lindex $sink 3]]
+}
+
+# sinks by the gate ahead of them
+puts "\nsinks by the gate ahead of them: the gate's clock pin and its sinks' arrival (min, max), ns"
+puts [format "%-10s %-58s %6s %7s %7s %7s" clock gate sinks gate_in min max]
+set by_gate [dict create]
+foreach sink $sinks {
+    lassign $sink clock group pin arrival context gate
+    set key [list $clock [expr {$gate eq {} ? "(none)" : [lindex $gate 0]}] [expr {$gate eq {} ? 0.0 : [lindex $gate 1]}]]
+    dict lappend by_gate $key $arrival
+}
+foreach key [lsort -index 2 -real [dict keys $by_gate]] {
+    set arrivals [dict get $by_gate $key]
+    lassign $key clock gate gate_in
+    puts [format "%-10s %-58s %6d %7.3f %7.3f %7.3f" $clock $gate [llength $arrivals] $gate_in \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# stages of each tree
+puts "\nstages at slow: cells, wire delay into the stage and cell delay (mean, max), arrival at the outputs (min, max), ns"
+puts [format "%-10s %-30s %6s %7s %7s %7s %7s %7s %7s  %s" clock stage cells wire wmax cell cmax first last masters]
+set stage_order {}
+foreach cell $cells {
+    set key [list [lindex $cell 0] [lindex $cell 1]]
+    if {$key ni $stage_order} {
+        lappend stage_order $key
+    }
+}
+proc stage_rank {label} {
+    if {$label eq "pad"} { return 0 }
+    if {$label eq "mux"} { return 1 }
+    if {[regexp {^below root, level (\d+)} $label -> level]} { return [expr {100 + $level}] }
+    if {$label eq "trunk gate"} { return 200 }
+    if {[regexp {^below trunk gate, level (\d+)} $label -> level]} { return [expr {300 + $level}] }
+    if {$label eq "group gate"} { return 400 }
+    if {[regexp {^below group gate, level (\d+)} $label -> level]} { return [expr {500 + $level}] }
+    return 900
+}
+set stage_order [lsort -command {apply {{a b} {
+    set order [string compare [lindex $a 0] [lindex $b 0]]
+    if {$order != 0} { return $order }
+    expr {[stage_rank [lindex $a 1]] - [stage_rank [lindex $b 1]]}
+}}} $stage_order]
+foreach key $stage_order {
+    lassign $key clock label
+    set wires {}
+    set delays {}
+    set outs {}
+    set masters [dict create]
+    foreach cell $cells {
+        if {[lindex $cell 0] ne $clock || [lindex $cell 1] ne $label} continue
+        lappend wires [lindex $cell 5]
+        lappend delays [lindex $cell 6]
+        lappend outs [lindex $cell 7]
+        dict incr masters [lindex $cell 3]
+    }
+    set names [lmap {master count} [dict get $masters] {string cat "[string map {sg13g2_ {}} $master] $count"}]
+    puts [format "%-10s %-30s %6d %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f  %s" $clock $label [llength $delays] \
+        [mean $wires] [tcl::mathfunc::max {*}$wires] [mean $delays] [tcl::mathfunc::max {*}$delays] \
+        [tcl::mathfunc::min {*}$outs] [tcl::mathfunc::max {*}$outs] [join $names {, }]]
+}
+
+# cells of the trees
+set kinds [dict create]
+set delay_cells 0
+foreach cell $cells {
+    dict incr kinds [lindex $cell 4]
+    if {[lindex $cell 4] eq "delay" || [string match clock_balance* [lindex $cell 2]]} {
+        incr delay_cells
+    }
+}
+puts "\ntree cells: [join [lmap {kind count} $kinds {string cat "$kind $count"}] {, }]"
+puts "tree cells that serve only as delay (delay cells and clock_balance cells): $delay_cells"
+
+# power of the trees, from the power check's instance file
+set power_file [env_or CLOCK_REPORT_POWER {}]
+if {$power_file eq {} && [info exists out]} {
+    set power_file $out/power/instances.tsv
+}
+set network_mw {}
+if {$power_file ne {}} {
+    if {![file exists $power_file]} {
+        fail "$power_file does not exist"
+    }
+    set stream [open $power_file]
+    set header [split [string trimright [gets $stream] "\r"] \t]
+    set name_column -1
+    set total_column -1
+    foreach column $header index [lsearch -all $header *] {
+        if {$name_column < 0 && [regexp -nocase {^(instance|inst|name)$} $column]} {
+            set name_column $index
+        }
+        if {$total_column < 0 && [regexp -nocase {^(total|total_mw|power|power_mw)$} $column]} {
+            set total_column $index
+        }
+    }
+    if {$name_column < 0 || $total_column < 0} {
+        fail "$power_file has no instance or total power column in its header: $header"
+    }
+    set unit_scale [expr {[regexp -nocase {_mw$} [lindex $header $total_column]] ? 1.0 : 1000.0}]
+    set power [dict create]
+    set line_number 1
+    while {[gets $stream line] >= 0} {
+        incr line_number
+        if {[string trim $line] eq {}} continue
+        set fields [split [string trimright $line "\r"] \t]
+        set value [lindex $fields $total_column]
+        if {[llength $fields] != [llength $header] || ![string is double -strict $value]} {
+            fail "$power_file line $line_number cannot be read: $line"
+        }
+        dict set power [lindex $fields $name_column] [expr {$value * $unit_scale}]
+    }
+    close $stream
+    puts "\ntree power from $power_file ([dict size $power] instances), mW"
+
+    proc cell_power {name} {
+        global power power_file
+        if {![dict exists $power $name]} {
+            fail "tree cell $name is not in $power_file"
+        }
+        dict get $power $name
+    }
+    set by_stage [dict create]
+    set by_master [dict create]
+    set by_kind [dict create]
+    set by_prefix [dict create]
+    foreach cell $cells {
+        lassign $cell clock label name master kind
+        set mw [cell_power $name]
+        dict set by_stage "$clock: $label" [expr {[value_or $by_stage "$clock: $label" 0.0] + $mw}]
+        dict set by_master $master [expr {[value_or $by_master $master 0.0] + $mw}]
+        dict set by_kind $kind [expr {[value_or $by_kind $kind 0.0] + $mw}]
+        regexp {^([A-Za-z_]+?)_?\d*$} [lindex [split $name /] end] -> prefix
+        if {![info exists prefix]} { set prefix $name }
+        dict set by_prefix $prefix [expr {[value_or $by_prefix $prefix 0.0] + $mw}]
+        unset prefix
+    }
+    puts [format "%-44s %8s" stage mW]
+    foreach key $stage_order {
+        set stage "[lindex $key 0]: [lindex $key 1]"
+        puts [format "%-44s %8.3f" $stage [dict get $by_stage $stage]]
+    }
+    puts [format "\n%-44s %8s" cell mW]
+    foreach {master mw} [lsort -stride 2 -index 1 -real -decreasing [dict get $by_master]] {
+        puts [format "%-44s %8.3f" $master $mw]
+    }
+    puts [format "\n%-44s %8s" "instance name prefix" mW]
+    foreach {prefix mw} [lsort -stride 2 -index 1 -real -decreasing [dict get $by_prefix]] {
+        puts [format "%-44s %8.3f" $prefix $mw]
+    }
+    puts [format "\n%-44s %8s" kind mW]
+    foreach {kind mw} [dict get $by_kind] {
+        puts [format "%-44s %8.3f" $kind $mw]
+    }
+    set network_mw [expr {[value_or $by_kind buffer 0.0] + [value_or $by_kind delay 0.0]}]
+    puts [format "clock network buffers and delay cells: %.3f mW" $network_mw]
+
+    # sinks by the gate ahead of them, for the gating work
+    set group_power [dict create]
+    set group_count [dict create]
+    foreach sink $sinks {
+        set name [lindex [split [lindex $sink 2] /] 0]
+        set mw [cell_power $name]
+        set key "[lindex $sink 0] [lindex $sink 1] behind [lindex $sink 4]"
+        dict set group_power $key [expr {[value_or $group_power $key 0.0] + $mw}]
+        dict incr group_count $key
+    }
+    puts [format "\n%-44s %6s %8s" "sinks" count mW]
+    foreach key [lsort [dict keys $group_power]] {
+        puts [format "%-44s %6d %8.3f" $key [dict get $group_count $key] [dict get $group_power $key]]
+    }
+}
+
+# sinks for the record
+set sink_file [env_or CLOCK_REPORT_SINKS {}]
+if {$sink_file ne {}} {
+    file mkdir [file dirname $sink_file]
+    set stream [open $sink_file w]
+    puts $stream "clock\tgroup\tpin\tarrival_ns\tbehind\tgate\tgate_arrival_ns"
+    foreach sink [lsort -index 3 -real $sinks] {
+        puts $stream [join [concat [lrange $sink 0 4] [lindex $sink 5]] \t]
+    }
+    close $stream
+}
+
+# targets of the clock work
+# The register spread and median are judged on clk, the power on the trees' buffers and delay cells.
+lassign [dict get $figures clk registers] count low middle high spread
+set targets [list \
+    [list "clk register median at most 4.0 ns" [expr {$middle <= 4.0}] [format %.3f $middle]] \
+    [list "clk register spread at most 0.5 ns" [expr {$spread <= 0.5}] [format %.3f $spread]] \
+    [list "no tree cell only for delay" [expr {$delay_cells == 0}] $delay_cells]]
+if {$network_mw ne {}} {
+    lappend targets [list "tree buffers and delay cells at most 2.585 mW" [expr {$network_mw <= 2.585}] \
+        [format %.3f $network_mw]]
+}
+puts ""
+set unmet 0
+foreach target $targets {
+    lassign $target text met figure
+    puts [format "target %-48s %-6s %s" $text [expr {$met ? "met" : "UNMET"}] $figure]
+    if {!$met} {
+        incr unmet
+    }
+}
+if {[env_or CLOCK_REPORT_TARGETS 0] && $unmet > 0} {
+    fail "$unmet of [llength $targets] targets unmet"
+}
+puts "clock_report: PASS"
