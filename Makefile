@@ -77,7 +77,7 @@ $(FLOW_WORK)/3_4_place.odb: $(FLOW_WORK)/3_3_repair.odb $(STAMPS)/3_4_place.sha
 # clock trees, then repair with the trees' latencies
 cts: $(FLOW_WORK)/4_2_cts.odb
 
-$(eval $(call content_stamp,4_1_cts,flow/cts.tcl flow/clock_balance.tcl flow/clock_cells.tcl))
+$(eval $(call content_stamp,4_1_cts,flow/cts.tcl flow/clock_tree.tcl flow/clock_rc.tcl))
 $(FLOW_WORK)/4_1_cts.odb: $(FLOW_WORK)/3_4_place.odb $(STAMPS)/4_1_cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGE_LOG)/4_1_cts.log
 
@@ -88,7 +88,7 @@ $(FLOW_WORK)/4_2_cts.odb: $(FLOW_WORK)/4_1_cts.odb $(STAMPS)/4_2_cts.sha
 # routing
 route: $(FLOW_WORK)/5_2_route.odb
 
-$(eval $(call content_stamp,5_1_grt,flow/global_route.tcl))
+$(eval $(call content_stamp,5_1_grt,flow/global_route.tcl flow/clock_rc.tcl))
 $(FLOW_WORK)/5_1_grt.odb: $(FLOW_WORK)/4_2_cts.odb $(STAMPS)/5_1_grt.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(STAGE_LOG)/5_1_grt.log
 
@@ -300,6 +300,15 @@ macro-slack:
 	mkdir -p $(STAGE_LOG)
 	MODE=$(MODE) $(OPENROAD) flow/macro_slack.tcl 2>&1 | tee $(STAGE_LOG)/macro_slack_$(MODE).log
 	grep -q "^macro_slack: PASS" $(STAGE_LOG)/macro_slack_$(MODE).log
+
+# clock network on a flow database at the slow corner with placement parasitics
+CLOCK_REPORT_ODB ?= $(FLOW_WORK)/4_1_cts.odb
+export CLOCK_REPORT_ODB
+.PHONY: clock-report
+clock-report:
+	mkdir -p $(STAGE_LOG)
+	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(STAGE_LOG)/clock_report.log
+	grep -q "^clock_report: PASS" $(STAGE_LOG)/clock_report.log
 
 # sign-off: every result rebuilt from the committed files, the sign-off run recorded, and the project's own checks
 # on the final database

@@ -10,8 +10,7 @@ set_propagated_clock [all_clocks]
 set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
 set antenna_rounds [expr {$end_iteration < 64 ? 0 : 3}]
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::clock_layers
 detailed_route -output_drc $::env(FLOW_WORK)/5_2_route_drc.rpt \
     -droute_end_iter $end_iteration -verbose 1
 

@@ -1,5 +1,5 @@
 # rounds
-# A second round repairs what the first round's routes left, and keeps the test clock muxes and SRAM clocks as set.
+# A second round repairs what the first round's routes left.
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
 set first_round [expr {$input eq "5_2_route"}]
@@ -9,6 +9,7 @@ source flow/scenes.tcl
 source flow/rebuffer_chains.tcl
 source flow/clock_cells.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # estimates at sign-off's corner scales
 # Sign-off reads slow with the extracted wire capacitance scaled by 1.12 and fast by 0.88 (rc_scale in scenes.tcl),
@@ -80,8 +81,7 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::clock_layers
 set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
 set drc_report $::env(FLOW_WORK)/${output}_drc.rpt
 
@@ -145,135 +145,6 @@ foreach inst [$block getInsts] {
 set signatures_before [net_signatures]
 stamp recorded
 
-# In shift and capture, clk reaches the SPI and TDM registers through the test clock muxes about 1.5 ns before the
-# mean of the core registers (run 14 at sign-off: u_spi_regs.command[0] at 3.599 ns, mean 5.097 ns, against a port
-# skew limit of 1.2 ns; run 20 at sign-off's slow parasitics: TDM registers at a mean of 3.78 ns, core registers
-# 5.28 ns). Data from those registers into the core then misses hold in the test modes only, and run 20's hold
-# repair padded it with three delay cells on logic that it shares with the func path from u_dt_seq.rd_channel[0]
-# to rout_code[2], which then missed setup by 0.201 ns at sign-off. Delay cells on each mux's test input delay the
-# SPI and TDM trees in the test modes only: func selects the interface clock pads.
-# Run 21 at sign-off, with two cells on each: u_spi_regs.command[0] at 3.781 ns against a mean of 4.984 ns over the
-# port registers in shift and capture at slow, 4 ps over the 1.2 ns port skew limit; the SPI mux gets a third cell.
-set test_clock_muxes {
-    u_spi_clock_mux.u_cell 3 {u_spi_regs.command\[0\]$_DFF_P_/CLK}
-    u_tdm_clock_mux.u_cell 2 {u_tdm_port.g_rx\[5\].g_entry\[3\].rin_word\[2\]$_DFFE_PP_/CLK}
-}
-proc test_clock_arrival {pin_name when} {
-    use_mode shift
-    if {[catch {get_property [get_pins $pin_name] arrival_max_rise} arrival]} {
-        puts "eco: test clock at $pin_name in shift $when: not read ($arrival)"
-    } else {
-        puts "eco: test clock at $pin_name in shift $when: $arrival ns"
-    }
-    use_mode func
-}
-set dbu [$block getDbUnitsPerMicron]
-if {$first_round} {
-    foreach {mux cells probe} $test_clock_muxes {
-        test_clock_arrival $probe before
-        lassign [[$block findInst $mux] getLocation] x y
-        for {set i 0} {$i < $cells} {incr i} {
-            set input_net [get_nets -of_objects [get_pins $mux/A1]]
-            insert_buffer -net $input_net -load_pins [get_pins $mux/A1] -buffer_cell sg13g2_dlygate4sd3_1 \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name test_clock_delay -net_name test_clock_delay_net
-        }
-        test_clock_arrival $probe after
-    }
-}
-
-# SRAM clocks between their write and read paths
-# Each SRAM is clocked behind its own gate, and the tree stage sets that branch by placement estimates, which judge
-# the BIST data paths into the macros about 1.7 ns better than sign-off does (a chain of fanout buffers, run 21:
-# hist1's A_BIST_DIN[4] 2.573 ns at the tree stage, 0.809 ns at sign-off). At run 21's sign-off coef_b1_hi read
-# with 0.300 ns and was written with 3.654 ns, while hist1 read with 1.206 ns. On extracted parasitics, each
-# macro's clock moves by whole delay cells behind or ahead of its gate towards the middle of its worst input slack
-# (macro inputs and the gate's enable) and its worst output slack.
-set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set delay_step 0.62
-proc worst_pin_slack {pins} {
-    set worst 1e30
-    foreach pin $pins {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-if {$first_round} {
-    set sram_clock_moves 0
-    foreach macro [$block getInsts] {
-        if {![[$macro getMaster] isBlock]} continue
-        set name [$macro getName]
-        set gate [$block findInst [regsub {u_macro$} $name u_gate.u_cell]]
-        if {$gate eq "NULL"} {
-            error "eco: no clock gate found for $name"
-        }
-        set in_pins [list [sta::find_pin "[$gate getName]/GATE"]]
-        set out_pins {}
-        foreach iterm [$macro getITerms] {
-            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
-            if {[string match *CLK [[$iterm getMTerm] getName]]} continue
-            set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
-            if {[$iterm isInputSignal]} {
-                lappend in_pins $pin
-            } elseif {[$iterm isOutputSignal]} {
-                lappend out_pins $pin
-            }
-        }
-        set in_slack [worst_pin_slack $in_pins]
-        set out_slack [worst_pin_slack $out_pins]
-        if {$in_slack == 1e30 || $out_slack == 1e30} {
-            error "eco: no timed input or output of $name"
-        }
-        set cells [expr {int(round(($in_slack - $out_slack) / 2.0 / $delay_step))}]
-        set moved 0
-
-        # earlier: delay cells behind the gate, then ahead of it
-        set behind [[$gate findITerm GCLK] getNet]
-        set ahead [[$gate findITerm CLK] getNet]
-        while {$moved < $cells} {
-            set loads [input_loads $behind]
-            if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $delay_cell} {
-                remove_delay_cell [[lindex $loads 0] getInst]
-                incr moved
-                continue
-            }
-            set driver [single_driver $ahead]
-            if {$driver ne {} && [$driver getMaster] eq $delay_cell && [llength [input_loads $ahead]] == 1} {
-                set next [[$driver findITerm A] getNet]
-                remove_delay_cell $driver
-                set ahead $next
-                incr moved
-                continue
-            }
-            break
-        }
-
-        # later: delay cells behind the gate
-        lassign [$gate getLocation] x y
-        while {$moved < -$cells && $moved < 2} {
-            set loads {}
-            foreach iterm [$behind getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                }
-            }
-            insert_buffer -net [get_nets -of_objects [sta::find_pin "[$gate getName]/GCLK"]] -load_pins $loads \
-                -buffer_cell sg13g2_dlygate4sd3_1 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name sram_clock_delay -net_name sram_clock_delay_net
-            incr moved
-        }
-        if {$cells < 0} {
-            set moved [expr {-$moved}]
-        }
-        puts [format "eco: %s input slack %.3f ns, output slack %.3f ns, %d delay cells wanted, %+d moved" $name \
-            $in_slack $out_slack [expr {-$cells}] [expr {-$moved}]]
-        incr sram_clock_moves [expr {abs($moved)}]
-    }
-    puts "eco: $sram_clock_moves delay cells moved on SRAM clocks"
-}
 report_state
 
 # repair at extracted parasitics

@@ -114,7 +114,11 @@ proc walk {net clock context level driver_arrival {inverted 0} {gate {}}} {
             none continue
             flop - latch {
                 if {$pin ni {CLK GATE GATE_N}} continue
-                lappend sinks [list $clock [expr {$kind eq "flop" ? "registers" : "latches"}] \
+                set group [expr {$kind eq "flop" ? "registers" : "latches"}]
+                if {$clock eq "clk" && $context eq "root"} {
+                    set group "ahead of trunk gate"
+                }
+                lappend sinks [list $clock $group \
                     "[$inst getName]/$pin" [pin_arrival $iterm $inverted] $context $gate]
                 continue
             }
@@ -183,10 +187,10 @@ if {[llength $sinks] == 0} {
 # Any other group is held to the register spread.
 set clocks [lsort -unique [lmap sink $sinks {lindex $sink 0}]]
 puts "\nsink arrival at slow, ns"
-puts [format "%-10s %-10s %6s %8s %8s %8s %8s" clock group sinks min median max spread]
+puts [format "%-10s %-20s %6s %8s %8s %8s %8s" clock group sinks min median max spread]
 set figures [dict create]
 foreach clock $clocks {
-    foreach group {registers latches macros} {
+    foreach group {registers latches macros "ahead of trunk gate"} {
         set arrivals {}
         foreach sink $sinks {
             if {[lindex $sink 0] eq $clock && [lindex $sink 1] eq $group} {
@@ -198,7 +202,7 @@ foreach clock $clocks {
         set high [tcl::mathfunc::max {*}$arrivals]
         set middle [median $arrivals]
         dict set figures $clock $group [list [llength $arrivals] $low $middle $high [expr {$high - $low}]]
-        puts [format "%-10s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $clock $group [llength $arrivals] $low $middle $high \
+        puts [format "%-10s %-20s %6d %8.3f %8.3f %8.3f %8.3f" $clock $group [llength $arrivals] $low $middle $high \
             [expr {$high - $low}]]
     }
 }
