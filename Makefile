@@ -204,7 +204,7 @@ clean-flow:
 UNIT_TESTS = tests/unit/run_canceller.sh tests/unit/run_align_base.sh tests/unit/run_suppressor.sh tests/unit/run_tdmspi.sh tests/unit/run_seqtop.sh
 
 .PHONY: test unit bist-fault long xprop scan-selftest density-selftest route-layers-selftest utilization-selftest
-.PHONY: macro-slack-selftest pad-load-selftest ci ci-signoff
+.PHONY: macro-slack-selftest pad-load-selftest clock-report-selftest ci ci-signoff
 
 unit:
 	for script in $(UNIT_TESTS); do bash $$script || exit 1; done
@@ -277,8 +277,11 @@ pad-load-selftest:
 		fi; \
 	done
 
+clock-report-selftest:
+	bash tests/clock_report/selftest.sh
+
 test: unit bist-fault long xprop scan-selftest density-selftest route-layers-selftest utilization-selftest \
-    macro-slack-selftest pad-load-selftest
+    macro-slack-selftest pad-load-selftest clock-report-selftest
 
 # continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
 ci-signoff:

@@ -309,7 +309,7 @@ if {$power_file ne {}} {
         if {$name_column < 0 && [regexp -nocase {^(instance|inst|name)$} $column]} {
             set name_column $index
         }
-        if {$total_column < 0 && [regexp -nocase {^(total|total_mw|power|power_mw)$} $column]} {
+        if {$total_column < 0 && [regexp -nocase {^(total_w|total_mw)$} $column]} {
             set total_column $index
         }
     }
@@ -334,6 +334,7 @@ if {$power_file ne {}} {
 
     proc cell_power {name} {
         global power power_file
+        set name [string map {\\ {}} $name]
         if {![dict exists $power $name]} {
             fail "tree cell $name is not in $power_file"
         }
@@ -349,10 +350,9 @@ if {$power_file ne {}} {
         dict set by_stage "$clock: $label" [expr {[value_or $by_stage "$clock: $label" 0.0] + $mw}]
         dict set by_master $master [expr {[value_or $by_master $master 0.0] + $mw}]
         dict set by_kind $kind [expr {[value_or $by_kind $kind 0.0] + $mw}]
-        regexp {^([A-Za-z_]+?)_?\d*$} [lindex [split $name /] end] -> prefix
-        if {![info exists prefix]} { set prefix $name }
-        dict set by_prefix $prefix [expr {[value_or $by_prefix $prefix 0.0] + $mw}]
-        unset prefix
+        if {$kind in {buffer delay} && [regexp {^[A-Za-z]+(_[A-Za-z]+)*} $name prefix]} {
+            dict set by_prefix $prefix [expr {[value_or $by_prefix $prefix 0.0] + $mw}]
+        }
     }
     puts [format "%-44s %8s" stage mW]
     foreach key $stage_order {
@@ -363,7 +363,7 @@ if {$power_file ne {}} {
     foreach {master mw} [lsort -stride 2 -index 1 -real -decreasing [dict get $by_master]] {
         puts [format "%-44s %8.3f" $master $mw]
     }
-    puts [format "\n%-44s %8s" "instance name prefix" mW]
+    puts [format "\n%-44s %8s" "buffer and delay cell name prefix" mW]
     foreach {prefix mw} [lsort -stride 2 -index 1 -real -decreasing [dict get $by_prefix]] {
         puts [format "%-44s %8.3f" $prefix $mw]
     }
