@@ -94,19 +94,55 @@ proc centre {items} {
     list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
 }
 
+# the macro band: the widest gap between the clock sinks' rows
+# Items on either side of it are split apart first, since a group that spans it puts its buffer in the band, which
+# legalisation then moves to one side.
+set sink_ys {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master isSequential]} {
+        lappend sink_ys [lindex [$inst getLocation] 1]
+    }
+}
+set sink_ys [lsort -integer -unique $sink_ys]
+set band_gap 0
+set band_middle 0
+foreach low [lrange $sink_ys 0 end-1] high [lrange $sink_ys 1 end] {
+    if {$high - $low > $band_gap} {
+        set band_gap [expr {$high - $low}]
+        set band_middle [expr {($low + $high) / 2}]
+    }
+}
+set band_stretch [expr {10 * ([$core yMax] - [$core yMin])}]
+puts [format "clock_tree: macro band around y %.1f um, %.1f um without a register" [expr {double($band_middle) / $dbu}] \
+    [expr {double($band_gap) / $dbu}]]
+
 # groups of nearby items by recursive bisection across the wider side
 proc bisect {items count} {
+    global band_middle band_stretch
     if {$count <= 1 || [llength $items] <= 1} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
+    set ys [lmap item $items {expr {[lindex $item 2] > $band_middle ? [lindex $item 2] + $band_stretch : [lindex $item 2]}}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
         >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set sorted [lsort -real -index $axis $items]
     set first_count [expr {$count / 2}]
     set split [expr {int(round([llength $sorted] * double($first_count) / $count))}]
     set split [expr {max(1, min([llength $sorted] - 1, $split))}]
+
+    # items on both sides of the band are split at the band, with the groups shared by count
+    set below 0
+    foreach item $sorted {
+        if {[lindex $item 2] <= $band_middle} {
+            incr below
+        }
+    }
+    if {$axis == 2 && $below > 0 && $below < [llength $sorted]} {
+        set split $below
+        set first_count [expr {max(1, min($count - 1, int(round($count * double($below) / [llength $sorted]))))}]
+    }
     concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $first_count] \
         [bisect [lrange $sorted $split end] [expr {$count - $first_count}]]
 }

@@ -177,3 +177,8 @@ reason = "SLOT_MAP and the laws may be changed only while CONTROL bit 0 holds th
 [[timing.macro_pin]]
 name = ["pad_w_tdm_sout/pad", "pad_w_tdm_rout/pad", "pad_n_spi_miso/pad", "pad_n_irq/pad", "pad_n_bist_fail/pad", "pad_e_scan_out0/pad", "pad_e_scan_out1/pad", "pad_e_scan_out2/pad", "pad_e_scan_out3/pad"]
 reason = "the interface's 10 pF board load lies above the 16 mA pads' Liberty capacitance limit, though within the range of their delay tables"
+
+# release 1.1: full-load power at the release's workload, period and corner
+[[goal]]
+figure = "power_mw"
+max = 12.5
