@@ -204,7 +204,7 @@ clean-flow:
 UNIT_TESTS = tests/unit/run_canceller.sh tests/unit/run_align_base.sh tests/unit/run_suppressor.sh tests/unit/run_tdmspi.sh tests/unit/run_seqtop.sh
 
 .PHONY: test unit bist-fault long xprop scan-selftest density-selftest route-layers-selftest utilization-selftest
-.PHONY: macro-slack-selftest pad-load-selftest clock-report-selftest ci ci-signoff
+.PHONY: macro-slack-selftest pad-load-selftest clock-report-selftest gate-activity-selftest gate-activity ci ci-signoff
 
 unit:
 	for script in $(UNIT_TESTS); do bash $$script || exit 1; done
@@ -280,8 +280,15 @@ pad-load-selftest:
 clock-report-selftest:
 	bash tests/clock_report/selftest.sh
 
+gate-activity-selftest:
+	bash tests/gate_activity/selftest.sh
+
+# clock gate activity in the power workload, outside the tests since its bench takes about two minutes to build
+gate-activity:
+	bash scripts/gate_activity.sh
+
 test: unit bist-fault long xprop scan-selftest density-selftest route-layers-selftest utilization-selftest \
-    macro-slack-selftest pad-load-selftest clock-report-selftest
+    macro-slack-selftest pad-load-selftest clock-report-selftest gate-activity-selftest
 
 # continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
 ci-signoff:

@@ -129,11 +129,10 @@ term, and while ``CONTROL`` bit 0 is set the detector's settle term is masked, b
 until the bit is cleared. The write that clears either bit keeps the trunk open for its own edges, and the detector then
 counts its settle cycles under its own term.
 
-For the clock tree, the trunk gate's output is a clock root. The always-on flip-flops are balanced to the latency of
-the gated registers, so the clock-gating setup check at the trunk gate, whose clock pin has almost no insertion delay,
-loses that latency from the period. The enable is therefore a flip-flop that drives the gate directly, placed beside
-it. The output registers of ``irq`` and ``bist_fail`` sit behind the trunk gate, so its delay lies in their 12 ns
-clock-to-out budget.
+For the clock tree, the trunk gate's output is a clock root. The always-on flip-flops hang on the pad's net ahead of
+the gate and are clocked about 1.2 ns before the gated registers (see Clock trees). The enable is a flip-flop that
+drives the gate directly, placed beside it. The output registers of ``irq`` and ``bist_fail`` sit behind the trunk
+gate, so its delay lies in their 12 ns clock-to-out budget.
 
 Below the trunk, every register group is behind an ``ec_clock_gate`` whose enable is high only while the group works.
 Each SRAM wrapper has its own gate in front of the macro's clock pins, open in the cycles in which the macro is accessed
@@ -158,6 +157,43 @@ register file                                 an SPI write is applied           
 BIST engine                                   a run                                             no
 sequencer turn state                          the frame's processing                            32 cycles a frame
 ============================================= ================================================= =================
+
+Clock trees
+-----------
+
+The trees are built by the flow's own script (``flow/clock_tree.tcl``) on the legalised placement. The loads of every
+clock net are split by recursive bisection into groups of at most eight, the kit's fanout limit, and each group gets
+one buffer at its centre, the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` that drives its estimated load
+(35, 70, 140 and 280 fF). The buffers form the next level, until the net's driver can take what is left. Loads on
+either side of the central macro band are split apart first, so that no branch crosses the band more than once.
+
+Behind the trunk gate, and behind the test clock muxes of the interface clocks, every branch reaches its driver
+through the same number of cells. A net's lowest level is buffered until it meets the next, and a group gate counts as
+an item one level higher than its own subtree, so a gate over a large group meets the trunk nearer the root. Every
+``clk`` register behind the trunk gate therefore passes exactly one group gate or none, and the same number of
+cells. No cell in a tree is a delay cell. A clock gate (``sg13g2_slgcp_1``) drives at most 35 fF, so a gate whose
+branch is longer drives one buffer beside it. Each gate and test mux is moved to the centre of the cells that it
+drives.
+
+Two groups are clocked ahead of the registers on purpose:
+
+====================================== ============== =============================================================
+group                                  ahead by       reason
+====================================== ============== =============================================================
+SRAM clock pins                        about 0.4 ns   a macro's gate meets the trunk two levels higher than its
+                                                      subtree needs, because the read path from the macro's
+                                                      clock-to-output is its tightest path
+registers ahead of the trunk gate      about 1.2 ns   they run with the trunk closed, so they cannot share the gated
+(15: reset and request synchronisers,                 tree, and a delay to match it would switch in every idle cycle.
+trunk enable, hang-over count, scan                   Hold repair pads their paths into the gated registers.
+output stages)
+====================================== ============== =============================================================
+
+Clock nets are routed on Metal4 and Metal5 and estimated there, because Metal5 has about half the capacitance per um
+of the lower layers and the long branches keep off the crowded Metal2 and Metal3. ``scripts/clock_report.tcl``
+(``make clock-report`` on a flow database, or on a sign-off run with ``CLOCK_REPORT_SIGNOFF``) gives each clock's sink
+arrival by group, the delay of every stage from the pad through the gates to each tree level, and the trees' power
+from the power check.
 
 Idle power
 ----------

@@ -32,6 +32,9 @@ if {[info exists ::env(CLOCK_REPORT_SIGNOFF)]} {
 set block [ord::get_db_block]
 puts "clock_report: $session"
 
+# arrivals are read pin by pin, so the timing graph is built first
+report_worst_slack -max
+
 proc median {values} {
     set sorted [lsort -real $values]
     set count [llength $sorted]
@@ -50,17 +53,23 @@ proc mean {values} {
     }
     expr {[llength $values] ? $sum / [llength $values] : 0.0}
 }
-proc pin_arrival {iterm {inverted 0}} {
+# An arrival is the mean of the late and early arrivals, which takes out sign-off's derates. A latch that opens on
+# the falling edge (GATE_N) is read at that edge, half a period on.
+proc pin_arrival {iterm {inverted 0} {half_period 0.0}} {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
         fail "no timing pin $name"
     }
-    set arrival [get_property $pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" || abs($arrival) > 1e6} {
-        fail "no clock arrival at $name"
+    set edge [expr {$inverted ? "fall" : "rise"}]
+    set late [get_property $pin arrival_max_$edge]
+    set early [get_property $pin arrival_min_$edge]
+    foreach arrival [list $late $early] {
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF" || abs($arrival) > 1e6} {
+            fail "no clock arrival at $name"
+        }
     }
-    return $arrival
+    expr {($late + $early) / 2.0 - $half_period}
 }
 proc pin_has_clock {iterm clock} {
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -118,8 +127,9 @@ proc walk {net clock context level driver_arrival {inverted 0} {gate {}}} {
                 if {$clock eq "clk" && $context eq "root"} {
                     set group "ahead of trunk gate"
                 }
-                lappend sinks [list $clock $group \
-                    "[$inst getName]/$pin" [pin_arrival $iterm $inverted] $context $gate]
+                set arrival [expr {$pin eq "GATE_N" ? [pin_arrival $iterm [expr {!$inverted}] \
+                    [expr {[get_property [get_clocks $clock] period] / 2.0}]] : [pin_arrival $iterm $inverted]}]
+                lappend sinks [list $clock $group "[$inst getName]/$pin" $arrival $context $gate]
                 continue
             }
             macro {
