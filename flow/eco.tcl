@@ -2,7 +2,6 @@
 # A second round repairs what the first round's routes left.
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
-set first_round [expr {$input eq "5_2_route"}]
 read_db $::env(FLOW_WORK)/$input.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
@@ -108,10 +107,10 @@ dict for {name copy} $routed_wires {
 stamp extracted
 report_state
 
-# A second round whose input already meets setup, hold and the capacitance limits in every scene leaves it as it is,
-# since each round's routes destroy and route again the wires to the off-grid macro and pad pins (about 3,300 nets,
-# 35 to 55 minutes in run 24).
-if {!$first_round && [sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count min] == 0 \
+# A round whose input already meets setup, hold and the capacitance limits in every scene leaves it as it is, since
+# each round's routes destroy and route again the wires that end on the SRAM and pad pins (about 3,300 nets, 35 to 55
+# minutes in run 24).
+if {[sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count min] == 0 \
         && [sta::max_capacitance_violation_count] == 0} {
     file copy -force $::env(FLOW_WORK)/$input.odb $::env(FLOW_WORK)/$output.odb
     # The copy keeps its source's time to the second, older than the source itself, and make then took the round as
