@@ -11,7 +11,7 @@ set fanout_limit 8
 
 # load limits in pF for a slew near 0.3 ns at slow, and the wire capacitance of a clock net per um
 set buffer_limits {sg13g2_buf_2 0.035 sg13g2_buf_4 0.070 sg13g2_buf_8 0.140 sg13g2_buf_16 0.280}
-set driver_limits {sg13g2_slgcp_1 0.035 sg13g2_mux2_2 0.060 sg13g2_inv_1 0.020 sg13g2_IOPadIn 0.100}
+set driver_limits {sg13g2_slgcp_1 0.025 sg13g2_mux2_2 0.060 sg13g2_inv_1 0.020 sg13g2_IOPadIn 0.100}
 set wire_cap_per_um 1.45e-4
 
 proc pin_cap {iterm} {
@@ -141,7 +141,10 @@ proc bisect {items count} {
     }
     if {$axis == 2 && $below > 0 && $below < [llength $sorted]} {
         set split $below
-        set first_count [expr {max(1, min($count - 1, int(round($count * double($below) / [llength $sorted]))))}]
+        set above [expr {[llength $sorted] - $below}]
+        set first_count [expr {max(($below + $::fanout_limit - 1) / $::fanout_limit, \
+            min($count - 1, int(round($count * double($below) / [llength $sorted]))))}]
+        set count [expr {max($count, $first_count + ($above + $::fanout_limit - 1) / $::fanout_limit)}]
     }
     concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $first_count] \
         [bisect [lrange $sorted $split end] [expr {$count - $first_count}]]
@@ -155,6 +158,9 @@ proc drive_group {items {x {}} {y {}}} {
         lassign [centre $items] x y
     }
     lassign [legal_spot $x $y] x y
+    if {[llength $items] > $::fanout_limit} {
+        error "clock_tree: a group of [llength $items] loads, over the fanout limit"
+    }
     set load [net_load $x $y $items]
     set master_name {}
     foreach {name limit} $buffer_limits {
@@ -339,15 +345,17 @@ proc build_net {net balanced} {
 }
 proc build_node {inst output} {
     global sram_advance
-    set height [build_net [$output getNet] 1]
     set macro 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            set macro 1
+        }
+    }
+    set height [build_net [$output getNet] 1]
     set top {}
     foreach iterm [[$output getNet] getITerms] {
         if {[$iterm isInputSignal]} {
             lappend top [item $iterm 0]
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                set macro 1
-            }
         }
     }
     if {$macro} {

@@ -160,7 +160,9 @@ set latches 0
 # the channels' east ends, where the output stages stand
 set stage_master [$db findMaster sg13g2_sdfrbpq_1]
 set low_master [$db findMaster sg13g2_tielo]
-set clk_net [[[$block findInst pad_s_clk] findITerm p2c] getNet]
+# The stages are clocked behind the trunk gate, which test_mode holds open in shift, so that they stand in the
+# balanced tree with the other port registers.
+set clk_net [[[$block findInst u_trunk_gate.u_cell] findITerm GCLK] getNet]
 set core [$block getCoreArea]
 set margin [expr {round(($::env(MACRO_HALO) + 5) * $dbu)}]
 set stage_x [expr {[$core xMax] - $margin - [$stage_master getWidth]}]
