@@ -171,7 +171,7 @@ proc walk {net clock context level driver_arrival {inverted 0} {gate {}}} {
             }
         }
         lappend cells [list $clock $label [$inst getName] [[$inst getMaster] getName] $kind \
-            [expr {$in - $driver_arrival}] [expr {$out - $in}] $out]
+            [expr {$in - $driver_arrival}] [expr {$out - $in}] $out $inst]
         set next_gate [expr {$kind in {"trunk gate" "group gate"} ? [list [$inst getName] $in] : $gate}]
         walk [$output getNet] $clock $next_context $next_level $out $next_inverted $next_gate
     }
@@ -299,7 +299,27 @@ foreach cell $cells {
     }
 }
 puts "\ntree cells: [join [lmap {kind count} $kinds {string cat "$kind $count"}] {, }]"
+# a buffer whose one load stands within 50 um of it adds delay and no drive
+set dbu [$block getDbUnitsPerMicron]
+set lone_buffers 0
+foreach cell $cells {
+    if {[lindex $cell 4] ne "buffer"} continue
+    set inst [lindex $cell 8]
+    set output [output_iterm $inst]
+    set loads [lmap iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }]
+    if {[llength $loads] != 1} continue
+    lassign [$output getAvgXY] found x y
+    lassign [[lindex $loads 0] getAvgXY] found lx ly
+    if {abs($x - $lx) + abs($y - $ly) <= 50 * $dbu} {
+        incr lone_buffers
+    }
+}
 puts "tree cells that serve only as delay (delay cells and clock_balance cells): $delay_cells"
+puts "tree buffers with one load within 50 um: $lone_buffers"
+set delay_cells [expr {$delay_cells + $lone_buffers}]
 
 # power of the trees, from the power check's instance file
 set power_file [env_or CLOCK_REPORT_POWER {}]
