@@ -5,8 +5,10 @@ The table keeps the faults found in the plan before design work, each with the c
 into the specification and the test or run that covers it. Findings R1 to R12 come from the first review of the plan, S1
 to S6 from a second one, and T1 to T4 from the review of the trunk clock gate and the SRAM clock gates, which followed
 the idle-power figure of run 17 (19.0% of full load). T5 to T7 come from the review of the changes to the tree buffers
-and to the SRAM clock branches that followed run 21 (macro read paths at 0.300 ns, utilization 64.7%). A test or run
-that does not exist yet is marked as planned.
+and to the SRAM clock branches that followed run 21 (macro read paths at 0.300 ns, utilization 64.7%). U1 to U5 come
+from the review of the clock trees of release 1.1, which replace the delay-cell balance of T1, T2, T5 and T6 by the
+construction in the clocking document. G1 to G4 come from the review of six narrower clock gates that the gate activity
+measurement proposed, which are not yet built. A test or run that does not exist yet is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +195,70 @@ that does not exist yet is marked as planned.
        gave the latest ``clk`` group at 5.69 ns against 5.60 ns, and 51,800 um2 of clock buffers against 100,800 um2.
      - the tree stage on a rerun of run 21's synthesis and placement; run 23: utilization 62.1% (clock buffers 2.57
        points against 5.10), port skew and output timing pass in every mode
+   * - U1
+     - The four scan output stages hung on the early branch of the clk pad's net, 1.21 ns before the mean of the clk
+       sinks at slow in func (port skew limit 0.5 ns) and 1.259 ns in shift and capture (limit 1.2 ns), as in runs 19
+       and 20.
+     - serious
+     - ``flow/scan_stitch.tcl`` clocks the stages from the trunk gate's output, which ``test_mode`` holds open in
+       shift. On the tree stage the worst port registers are then ``irq`` in func (0.115 ns off) and
+       ``u_spi_regs.shift[0]`` in shift and capture (0.631 ns off).
+     - sign-off ``clocks`` port-skew items in every mode (run 28)
+   * - U2
+     - The four ``coef_b*_hi`` gates stand about 220 um from their macros, so the tree put a drive buffer beside each
+       gate before it looked for a macro pin on the gate's net, found none and gave no advance, as in T5.
+       ``coef_b3_hi`` was clocked 0.027 ns after its earliest capture register, and ``coef_b1_hi`` read with 0.608 ns.
+     - serious
+     - ``flow/clock_tree.tcl`` decides that a gate clocks an SRAM from its net's loads before the net is buffered. On
+       the tree stage every SRAM clock pin then arrives between 2.248 and 2.370 ns against registers from 2.532 ns.
+     - the clock report's macro group at the tree stage; ``flow/macro_slack.tcl`` at sign-off (run 28)
+   * - U3
+     - The split at the macro band gave each side one group whatever its size, so 14 clock buffers drove 9 or 10 loads
+       against the kit's fanout limit of 8.
+     - serious
+     - Each side of the band gets at least one group for each eight items, and a group of more than eight stops the
+       script.
+     - the script's own stop; sign-off ``electrical`` (run 28)
+   * - U4
+     - Six clock pins reached 150 ps to 172 ps of slew at typical, over sign-off's 150 ps, behind buffers driving 570
+       to 713 um of wire. The builder bounds only the estimated capacitance, and a clock gate at its 35 fF limit gives
+       152 ps alone.
+     - serious
+     - A clock gate drives at most 25 fF. A limit on net length (450 and 800 um were tried at the tree stage) deepened
+       the trees to 18 to 26 cells and spread the registers over 0.79 to 1.82 ns, so it was not taken, and the
+       wire's resistance is still not bounded.
+     - sign-off ``clocks`` slew at typical (run 28)
+   * - U5
+     - Tree buffers with a single load within 50 um of it serve only as delay: 15 on the tree stage of ``d206108``,
+       among them a chain of three ``sg13g2_buf_2`` within 12 um in the TDM tree. The clock report counted only delay
+       cells.
+     - minor
+     - The clock report counts them against the target of no delay-only cell. Carrying a single item up one cell short
+       left 7 of them but spread the registers to 0.525 ns, so it was not taken. Open.
+     - clock report at the tree stage and on the sign-off run (run 28)
+   * - G1
+     - The read landing registers share one enable, ``syn_tag_d2 != TAG_NONE``, which is the union of three load
+       conditions. With ``land_a`` loaded on every edge of the shared gate, the level word read at step 1 of S_LEVEL
+       overwrites the sample before step 4 reads it, and ``+test=workload`` gives 290 Sout mismatches.
+     - minor
+     - Every moved register keeps its own load condition, and the gate only removes edges.
+     - ``+test=workload`` and the suppressor unit bench (planned with the change)
+   * - G2
+     - The mutant check stands at 26 of 30 against 85%. A mutant that widens a new gate's enable, or ties its test
+       enable low, changes no pin in any bench run, and the change adds 15 such gates.
+     - medium
+     - An assertion beside each new gate that its clock has no edge outside its load condition while ``test_mode`` is
+       0. The test-enable mutants are listed with survivor 17.
+     - sign-off ``mutants`` on the changed RTL (planned)
+   * - G3
+     - The proposal's hazards named registers that no proposed gate moves, and gave none for the band words and the
+       read landing.
+     - minor
+     - The proposal's text is corrected before the change is built.
+     - none (text)
+   * - G4
+     - The proposal called ``lane_step`` entry 1, gave the bridge as 100 um (160 um) and named a tree builder that the
+       flow no longer runs.
+     - minor
+     - The text is corrected.
+     - none (text)
