@@ -349,6 +349,7 @@ own-checks: $(FLOW_WORK)/6_final.gds
 	$(call own_check,pad_load,PAD_LOAD_DESIGN=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_pad_load.tcl,^check_pad_load: PASS)
 	$(call own_check,idle_power,bash scripts/idle_power.sh,^idle_power: PASS)
 	$(call own_check,current_density,python3 scripts/current_density.py $(SIGNOFF_OUT),^current_density: PASS)
+	$(call own_check,clock_report,CLOCK_REPORT_SIGNOFF=$(SIGNOFF_OUT) CLOCK_REPORT_TARGETS=1 $(OPENROAD) scripts/clock_report.tcl,^clock_report: PASS)
 	@echo "own checks on $(FLOW_WORK)/6_final.odb:"
 	@cat $(OWN_CHECK_LOG)/verdicts
 	@! grep -q FAIL $(OWN_CHECK_LOG)/verdicts
