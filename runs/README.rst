@@ -36,6 +36,8 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 23    make signoff, whole    -0.149   -0.149   met     0          0     1,014,544    r23_release_run.rst
 25    ECO of 6bdc927 on 23   +0.037   0.000    +0.079  0          0     1,014,544    r25_estimate_scale.rst
 26    make signoff, whole    +0.037   0.000    +0.079  0          0     1,014,544    r25_estimate_scale.rst
+27    rebuild of d1813a0     +0.037   0.000    +0.079  0          0     1,014,544    r27_clock_trees.rst
+28    sign-off, no drc, lvs  +0.055   0.000    +0.059  0          0     1,014,544    r27_clock_trees.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Run 14's second row is its whole sign-off run, at the slow corner with sign-off's scaled wire capacitance; its hold
