@@ -85,12 +85,17 @@ tree cells only for delay                   160 delay cells            none, 13 
 setup at slow, hold                         +0.037 ns, +0.079 ns       +0.055 ns, +0.059 ns
 sign-off clocks (port skew, slew)           passes (run 26)            passes, 32 of 32 items
 hold cells (``hold*``)                      1,179, 19,253 um2          594, 9,700 um2
+idle against full load (standard cells)     0.978 of 11.547 mW, 8.5%   0.405 of 9.117 mW, 4.4%
+utilization, start to final (bound +10.0)   52.4% to 62.1% (run 26)    52.4% to 59.9%, +7.5 points
+macro paths at slow (at least 0.5 ns)       0.780 ns (run 26)          0.838 ns
 buffers in the trees (clock report)         2,317                      1,404
 =========================================== ========================== ==========================
 
 Sign-off's ``slack`` passes 78 of 78 items, ``clocks`` 32 of 32, ``power`` and ``ir`` pass, and ``electrical`` and
 ``routing`` are open only on their two 'tool:' rows (the three tri-state pads at 10.25 pF and the 24 bond-pad ports on
-TopMetal2). ``goals`` shows as an error in this partial run, since ``bench_frame_cycles`` and ``die_area_um2`` come from
+TopMetal2). The project's own checks on run 28 all pass: scan chains (2,084, 2,085, 2,084 and 2,084) and scan shift,
+macro paths, utilization, routing layers, pad load, idle power and current density; the clock report's targets, which
+``make own-checks`` now includes, were judged by hand and three of four are unmet (below). ``goals`` shows as an error in this partial run, since ``bench_frame_cycles`` and ``die_area_um2`` come from
 checks that were not run; its power item passes at 11.961 mW. From the clock report on run 28's sign-off run:
 
 .. code-block:: text
