@@ -171,7 +171,7 @@ Behind the trunk gate, and behind the test clock muxes of the interface clocks, 
 through the same number of cells. A net's lowest level is buffered until it meets the next, and a group gate counts as
 an item one level higher than its own subtree, so a gate over a large group meets the trunk nearer the root. Every
 ``clk`` register behind the trunk gate therefore passes exactly one group gate or none, and the same number of
-cells. No cell in a tree is a delay cell. A clock gate (``sg13g2_slgcp_1``) drives at most 35 fF, so a gate whose
+cells. No cell in a tree is a delay cell. A clock gate (``sg13g2_slgcp_1``) drives at most 25 fF, so a gate whose
 branch is longer drives one buffer beside it. Each gate and test mux is moved to the centre of the cells that it
 drives.
 
@@ -223,8 +223,8 @@ other logic                                             63,000  65           1,0
 ======================================================= ======= ============ ============
 
 Of the delay cells, 109 sat ahead of gate clock inputs (0.56 mW), 67 ahead of the SRAM clock pins (0.35 mW) and 40 ahead
-of the ungated flip-flops (0.21 mW). The trunk gate now puts the trunk, these delay cells and the group gates' clock
-inputs behind one enable. In simulations of the idle bench case (eight frames), on the RTL and on the synthesized
+of the ungated flip-flops (0.21 mW). The trunk gate then put the trunk, these delay cells and the group gates' clock
+inputs behind one enable, and release 1.1's trees hold no delay cell. In simulations of the idle bench case (eight frames), on the RTL and on the synthesized
 netlist alike, the trunk is open for 44 of the 13,000 cycles of each frame (0.34%):
 
 ======================================================================= ========

@@ -31,8 +31,9 @@ inversion between the scan input and the scan output.
 
 Each chain ends on an output stage of its own, a flip-flop (``scan_out_stage_0`` to ``_3``) beside its ``scan_out``
 pad, so that ``scan_out`` drives a short net into the pad. Its functional input is tied low, so ``scan_out`` is low
-outside shift and the stage captures 0 in every capture cycle. The table counts the output stages. In run 19 the stages
-stood ahead of the clock latency balance; the flow balances them with the other port registers since.
+outside shift and the stage captures 0 in every capture cycle. The table counts the output stages. The stages are clocked
+behind the trunk gate, which ``test_mode`` holds open, so that they stand in the balanced tree with the other port
+registers.
 
 In test mode the ``tdm_clk`` and ``spi_sclk`` trees are fed from ``clk`` through the test clock muxes, so every chain
 shifts on ``clk`` alone. The names above give the tree that each part of a chain sits on. Every chain starts and ends on
