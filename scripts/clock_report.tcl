@@ -347,7 +347,11 @@ if {$power_file ne {}} {
         fail "$power_file has no instance or total power column in its header: $header"
     }
     set unit_scale [expr {[regexp -nocase {_mw$} [lindex $header $total_column]] ? 1.0 : 1000.0}]
+    # internal and switching power, where the file gives them, split the buffers' power by load below
+    set internal_column [lsearch -regexp -nocase $header {^internal_(w|mw)$}]
+    set switching_column [lsearch -regexp -nocase $header {^switching_(w|mw)$}]
     set power [dict create]
+    set power_parts [dict create]
     set line_number 1
     while {[gets $stream line] >= 0} {
         incr line_number
@@ -358,6 +362,15 @@ if {$power_file ne {}} {
             fail "$power_file line $line_number cannot be read: $line"
         }
         dict set power [lindex $fields $name_column] [expr {$value * $unit_scale}]
+        if {$internal_column >= 0 && $switching_column >= 0} {
+            set parts [list [lindex $fields $internal_column] [lindex $fields $switching_column]]
+            foreach part $parts {
+                if {![string is double -strict $part]} {
+                    fail "$power_file line $line_number cannot be read: $line"
+                }
+            }
+            dict set power_parts [lindex $fields $name_column] [lmap part $parts {expr {$part * $unit_scale}}]
+        }
     }
     close $stream
     puts "\ntree power from $power_file ([dict size $power] instances), mW"
@@ -403,6 +416,83 @@ if {$power_file ne {}} {
     }
     set network_mw [expr {[value_or $by_kind buffer 0.0] + [value_or $by_kind delay 0.0]}]
     puts [format "clock network buffers and delay cells: %.3f mW" $network_mw]
+
+    # The buffers' switching power is split over the capacitance that they drive, in proportion: the wire, the
+    # sinks' clock pins and the inputs of the next tree cells.
+    if {[dict size $power_parts] == 0} {
+        puts "\n$power_file gives no internal and switching power: the buffers' power is not split by load"
+    } else {
+        set tree_names [dict create]
+        foreach cell $cells {
+            dict set tree_names [string map {\\ {}} [lindex $cell 2]] 1
+        }
+        set split [dict create]
+        foreach cell $cells {
+            lassign $cell clock label name master kind
+            if {$kind ni {buffer delay}} continue
+            set plain [string map {\\ {}} $name]
+            if {![dict exists $power_parts $plain]} {
+                fail "tree cell $name has no internal and switching power in $power_file"
+            }
+            lassign [dict get $power_parts $plain] internal switching
+            set net [[output_iterm [lindex $cell 8]] getNet]
+            sta::redirect_string_begin
+            report_net -digits 6 [$net getName]
+            set text [sta::redirect_string_end]
+            if {![regexp {Wire capacitance: ([0-9.]+(?:e[-+]?[0-9]+)?)(?:-([0-9.]+(?:e[-+]?[0-9]+)?))?} $text -> low high]} {
+                fail "no wire capacitance for [$net getName] in: $text"
+            }
+            set wire [expr {$high ne {} ? $high : $low}]
+            if {![regexp {Number of loads: ([0-9]+)} $text -> load_count]} {
+                fail "no load count for [$net getName] in: $text"
+            }
+            set sink_cap 0.0
+            set tree_cap 0.0
+            set parsed 0
+            set in_loads 0
+            foreach line [split $text \n] {
+                if {[string trim $line] eq "Load pins"} {
+                    set in_loads 1
+                    continue
+                }
+                if {!$in_loads || [string trim $line] eq {}} continue
+                if {![regexp {^\s*(\S+) \S+ \((\S+)\) ([0-9.]+(?:e[-+]?[0-9]+)?)(?:-([0-9.]+(?:e[-+]?[0-9]+)?))? } $line -> pin load_master low high]} {
+                    fail "load line of [$net getName] cannot be read: $line"
+                }
+                set cap [expr {$high ne {} ? $high : $low}]
+                if {[dict exists $tree_names [file dirname [string map {\\ {}} $pin]]]} {
+                    set tree_cap [expr {$tree_cap + $cap}]
+                } else {
+                    set sink_cap [expr {$sink_cap + $cap}]
+                }
+                incr parsed
+            }
+            if {$parsed != $load_count} {
+                fail "[$net getName]: $parsed load lines read, $load_count loads"
+            }
+            set total [expr {$wire + $sink_cap + $tree_cap}]
+            if {$total <= 0.0} {
+                fail "[$net getName] drives no capacitance"
+            }
+            foreach key [list $master total] {
+                foreach {part value} [list cells 1 internal $internal \
+                        wire [expr {$switching * $wire / $total}] sink [expr {$switching * $sink_cap / $total}] \
+                        tree [expr {$switching * $tree_cap / $total}] wire_pf $wire sink_pf $sink_cap tree_pf $tree_cap] {
+                    dict set split $key $part [expr {[value_or [value_or $split $key {}] $part 0.0] + $value}]
+                }
+            }
+        }
+        puts "\ntree buffer and delay cell power by load, mW (switching power split over the capacitance driven, pF)"
+        puts [format "%-16s %6s %9s %9s %9s %9s %8s %8s %8s" cell cells internal wire "sink pins" "tree pins" \
+            wire_pF sink_pF tree_pF]
+        foreach key [concat [lsort [lsearch -all -inline -not [dict keys $split] total]] total] {
+            set row [dict get $split $key]
+            puts [format "%-16s %6d %9.3f %9.3f %9.3f %9.3f %8.2f %8.2f %8.2f" [string map {sg13g2_ {}} $key] \
+                [expr {int([dict get $row cells])}] [expr {[dict get $row internal]}] [dict get $row wire] \
+                [dict get $row sink] [dict get $row tree] [dict get $row wire_pf] [dict get $row sink_pf] \
+                [dict get $row tree_pf]]
+        }
+    }
 
     # sinks by the gate ahead of them, for the gating work
     set group_power [dict create]

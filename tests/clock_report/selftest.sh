@@ -65,7 +65,8 @@ for targets in 0 1; do
     # the walk must find both register groups and every stage of the tree
     for pattern in "^clk +registers +3 " "^clk +ahead of trunk gate +2 " "^clk +below root, level 1 +1 " \
         "^clk +trunk gate +1 " "^tree cells: buffer 1, trunk gate 1$" "^clock network buffers and delay cells: 0.010 mW$" \
-        "^clk registers behind trunk gate +3 " "^clk ahead of trunk gate behind root +2 "; do
+        "^clk registers behind trunk gate +3 " "^clk ahead of trunk gate behind root +2 " \
+        "^total +1 +0\.006 +0\.00[1-4] +0\.00[1-4] +0\.00[1-4] "; do
         if ! grep -Eq "$pattern" "$log"; then
             echo "$name: no line matching '$pattern' (see $log)"
             status=1
@@ -80,7 +81,8 @@ done
 # bad power files must fail, each for its own cause
 rm -f "$work/absent.tsv"
 for pair in "$work/absent.tsv:does not exist" "$cases/missing_cell.tsv:tree cell clock_tree_0 is not in" \
-    "$cases/unreadable_line.tsv:line 7 cannot be read" "$cases/no_total_column.tsv:has no instance or total power column"; do
+    "$cases/unreadable_line.tsv:line 7 cannot be read" "$cases/no_total_column.tsv:has no instance or total power column" \
+    "$cases/unreadable_switching.tsv:line 2 cannot be read"; do
     power=${pair%%:*}
     cause=${pair#*:}
     name=$(basename "$power" .tsv)
