@@ -474,7 +474,19 @@ if {$power_file ne {}} {
             if {$total <= 0.0} {
                 fail "[$net getName] drives no capacitance"
             }
-            foreach key [list $master total] {
+            # reach: the farthest load from the driver, Manhattan
+            lassign [[output_iterm [lindex $cell 8]] getAvgXY] found x y
+            set reach 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [$iterm getAvgXY] found load_x load_y
+                set reach [expr {max($reach, abs($x - $load_x) + abs($y - $load_y))}]
+            }
+            set keys [list $master total]
+            if {$reach > 400 * $dbu} {
+                lappend keys "reach > 400 um: $clock [lindex [split $label ,] 0]"
+            }
+            foreach key $keys {
                 foreach {part value} [list cells 1 internal $internal \
                         wire [expr {$switching * $wire / $total}] sink [expr {$switching * $sink_cap / $total}] \
                         tree [expr {$switching * $tree_cap / $total}] wire_pf $wire sink_pf $sink_cap tree_pf $tree_cap] {
@@ -483,11 +495,17 @@ if {$power_file ne {}} {
             }
         }
         puts "\ntree buffer and delay cell power by load, mW (switching power split over the capacitance driven, pF)"
-        puts [format "%-16s %6s %9s %9s %9s %9s %8s %8s %8s" cell cells internal wire "sink pins" "tree pins" \
+        puts [format "%-36s %6s %9s %9s %9s %9s %8s %8s %8s" cell cells internal wire "sink pins" "tree pins" \
             wire_pF sink_pF tree_pF]
-        foreach key [concat [lsort [lsearch -all -inline -not [dict keys $split] total]] total] {
+        set masters_split [lsearch -all -inline -not -glob [dict keys $split] reach*]
+        set reach_split [lsearch -all -inline -glob [dict keys $split] reach*]
+        foreach key [list {*}[lsort [lsearch -all -inline -not $masters_split total]] total {} {*}[lsort $reach_split]] {
+            if {$key eq {}} {
+                puts "of which nets whose farthest load stands over 400 um from the driver, by stage:"
+                continue
+            }
             set row [dict get $split $key]
-            puts [format "%-16s %6d %9.3f %9.3f %9.3f %9.3f %8.2f %8.2f %8.2f" [string map {sg13g2_ {}} $key] \
+            puts [format "%-36s %6d %9.3f %9.3f %9.3f %9.3f %8.2f %8.2f %8.2f" [string map {sg13g2_ {}} $key] \
                 [expr {int([dict get $row cells])}] [expr {[dict get $row internal]}] [dict get $row wire] \
                 [dict get $row sink] [dict get $row tree] [dict get $row wire_pf] [dict get $row sink_pf] \
                 [dict get $row tree_pf]]
