@@ -171,7 +171,7 @@ proc walk {net clock context level driver_arrival {inverted 0} {gate {}}} {
             }
         }
         lappend cells [list $clock $label [$inst getName] [[$inst getMaster] getName] $kind \
-            [expr {$in - $driver_arrival}] [expr {$out - $in}] $out $inst]
+            [expr {$in - $driver_arrival}] [expr {$out - $in}] $out $inst [lindex $gate 0]]
         set next_gate [expr {$kind in {"trunk gate" "group gate"} ? [list [$inst getName] $in] : $gate}]
         walk [$output getNet] $clock $next_context $next_level $out $next_inverted $next_gate
     }
@@ -427,6 +427,7 @@ if {$power_file ne {}} {
             dict set tree_names [string map {\\ {}} [lindex $cell 2]] 1
         }
         set split [dict create]
+        set gate_split [dict create]
         foreach cell $cells {
             lassign $cell clock label name master kind
             if {$kind ni {buffer delay}} continue
@@ -483,6 +484,11 @@ if {$power_file ne {}} {
                 set reach [expr {max($reach, abs($x - $load_x) + abs($y - $load_y))}]
             }
             set keys [list $master total]
+            set ahead [lindex $cell 9]
+            set gate_key [list $clock [expr {$ahead eq {} ? "(root)" : $ahead}]]
+            lassign [value_or $gate_split $gate_key {0 0.0 0.0}] gate_cells gate_mw gate_wire
+            dict set gate_split $gate_key [list [expr {$gate_cells + 1}] [expr {$gate_mw + $internal + $switching}] \
+                [expr {$gate_wire + $wire}]]
             if {$reach > 400 * $dbu} {
                 lappend keys "reach > 400 um: $clock [lindex [split $label ,] 0]"
             }
@@ -509,6 +515,12 @@ if {$power_file ne {}} {
                 [expr {int([dict get $row cells])}] [expr {[dict get $row internal]}] [dict get $row wire] \
                 [dict get $row sink] [dict get $row tree] [dict get $row wire_pf] [dict get $row sink_pf] \
                 [dict get $row tree_pf]]
+        }
+        puts "\ntree buffer and delay cell power by the gate ahead of them (the trunk gate's own branch down to the group"
+        puts "gates counts under the trunk gate), mW"
+        puts [format "%-10s %-58s %6s %8s %8s" clock gate cells mW wire_pF]
+        foreach {key row} [lsort -stride 2 -index {1 1} -real -decreasing $gate_split] {
+            puts [format "%-10s %-58s %6d %8.3f %8.2f" {*}$key {*}$row]
         }
     }
 
