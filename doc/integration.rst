@@ -15,8 +15,8 @@ Outline
 ============================== =====================================================================================
 item                           value
 ============================== =====================================================================================
-die                            3,050 x 3,050 um, with seal ring and metal and active fill (run 26)
-core                           2,320.32 x 2,313.36 um, 5.37 mm2 (run 26)
+die                            3,050 x 3,050 um, with seal ring and metal and active fill (run 29)
+core                           2,320.32 x 2,313.36 um, 5.37 mm2 (run 29)
 pads                           48, twelve on each side, 80 x 180 um pad cells of the kit's 3.3 V I/O library
 bond pads                      70 x 70 um on TopMetal2, 191 um apart along each side, 70 um from the die edge
 metal layers                   signals on Metal2 to Metal5, the supply grid on TopMetal1 and TopMetal2
@@ -101,12 +101,13 @@ Power and IR drop
 ================================================= ============= ====================================================
 figure                                            value         run and source
 ================================================= ============= ====================================================
-standard-cell power, full load, typical corner    11.547 mW     run 26, ``scripts/idle_power.sh`` on the bench's
+standard-cell power, full load, typical corner    9.117 mW      run 29, ``scripts/idle_power.sh`` on the bench's
                                                                 sustained workload
-standard-cell power, idle, typical corner         0.978 mW      run 26, every channel disabled and frames running
-idle against full load                            8.5%          run 26, limit 15%
-power at full load, sign-off                      14.332 mW     run 26, sign-off ``power`` at typical
-static IR drop per rail                           within 3%     run 26, sign-off ``ir`` passes
+standard-cell power, idle, typical corner         0.405 mW      run 29, every channel disabled and frames running
+idle against full load                            4.4%          run 29, limit 15%
+power at full load, sign-off                      11.961 mW     run 29, sign-off ``power`` at typical, goal 12.5 mW
+of which the clock network                        3.110 mW      run 29, sign-off ``power``'s clock figure
+static IR drop per rail                           within 3%     run 29, sign-off ``ir`` passes
 ================================================= ============= ====================================================
 
 The power figures cover the standard cells alone. They come from the activity of the bench's workload and idle runs on
@@ -188,14 +189,16 @@ expected at 104 MHz, and it points to a clock or frame-pulse fault on the board.
 Known limits
 ------------
 
-These hold for run 26, the release run.
+These hold for run 29, the release run of release 1.1 (release 1.0's were those of run 26).
 
-* Timing at the slow corner (1.08 V, 125 C, 5% on-chip variation) meets 104 MHz in every mode with 0.037 ns of
-  setup slack at its worst endpoint (``u_suppressor.out_sample[3]`` to ``u_dt_seq.sout_code[0]``); hold has 0.079 ns at
-  its worst. Output timing and port skew pass in every mode.
+* Timing at the slow corner (1.08 V, 125 C, 5% on-chip variation) meets 104 MHz in every mode with 0.055 ns of
+  setup slack at its worst endpoint (``u_canceller.align_base[0]`` to ``u_canceller.u_aligner.samples[23]``); hold has
+  0.059 ns at its worst (``tdm_sin`` in the test modes). Output timing and port skew pass in every mode. At sign-off's
+  slow corner ``tdm_sout``, ``tdm_rout`` and ``spi_miso`` are valid 8.148, 8.001 and 7.712 ns after their clock edge
+  at the pin (release 1.0: 8.908, 8.712 and 8.088 ns), against the 12 ns above.
 * The three-state pads' board pins carry 10.25 pF (10 pF of board and 0.25 pF of the pad's own pin) against their
   Liberty tables, which end at 10 pF. Every other slew and capacitance limit is met.
-* The paths into and out of the macros keep at least 0.780 ns of setup slack at sign-off's slow corner and parasitics.
-* Idle standard-cell power is 8.5% of full load.
+* The paths into and out of the macros keep at least 0.838 ns of setup slack at sign-off's slow corner and parasitics.
+* Idle standard-cell power is 4.4% of full load.
 
-DRC found no marker and LVS found no difference in run 26's GDS.
+DRC found no marker and LVS found no difference in run 29's GDS.

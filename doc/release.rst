@@ -1,40 +1,79 @@
-Musselshell-EC release 1.0
-==========================
+Musselshell-EC release notes
+============================
 
-Release 1.0 hands Musselshell-EC, the 32-channel G.168 line echo canceller die on IHP SG13G2, to chip integration and
-to the test house. It is one commit of the repository together with the views that ``make views`` builds from that
+A release hands Musselshell-EC, the 32-channel G.168 line echo canceller die on IHP SG13G2, to chip integration and to
+the test house. It is one commit of the repository together with the views that ``make views`` builds from that
 commit's final database. Everything in it can be rebuilt from a clean checkout with the installed tools.
 
-Identification
---------------
+Release 1.1
+-----------
 
-Release 1.0 is commit ``e6bc526``. Its release run is run 26, ``make signoff NUM_CORES=10`` from a clean checkout of
-commit ``6bdc927``, whose checkout moved to ``e6bc526`` during the ECO stage, before the views and the sign-off run; the
-two commits differ only in ``signoff/pending`` (``runs/r25_estimate_scale.rst``). It took 3 h 26 min.
+Release 1.1 is commit ``ae3d302``. Its release run is run 29, ``make signoff NUM_CORES=10`` from a clean checkout of
+``ae3d302`` with an empty build folder, with no change to the checkout during the run (``runs/r29_release_1_1.rst``). It
+took 2 h 31 min: 64 minutes to the GDS, 3 for the views, 75 for the sign-off run and 10 for the project's own checks.
 
-The design is not signed off in the sign-off command's terms: its verdict is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``.
-27 checks pass, slack (setup +0.037 ns at slow, hold +0.079 ns), clocks, drc, lvs, power, ir, gatesim, equiv and rtl
-among them, and the only open items are the two 'tool:' rows below. Every project check passes. ``signoff run
-signoff/musselshell.toml --release`` on the same checkout and build gave ``SIGNOFF FAIL``: 28 passed; failed: routing and electrical, the two rows that
-the release holds as failures; record passed (16 of 16).
+Release 1.1 recovers power at full load. The flow builds its own clock trees (clocking document, Clock trees) in place
+of the tree builder and its delay-cell balance: sinks are grouped by placement in eights, each group's buffer is sized
+for its load, every branch behind the trunk gate passes the same number of cells, the SRAMs are clocked about 0.4 ns
+ahead of their registers, and clock nets are routed on Metal4 and Metal5. The ECO no longer adds delay cells to SRAM
+clocks or test clock muxes, and the scan output stages are clocked behind the trunk gate. The RTL, the constraints, the
+pads, the floorplan and the power grid are those of release 1.0.
 
-Open items of run 26, with their figures and causes (``signoff/pending``):
+The design is not signed off in the sign-off command's terms: its verdict is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``. 27
+checks pass, slack (setup +0.055 ns at slow, hold +0.059 ns), clocks, drc, lvs, power, ir, gatesim, equiv, rtl and
+goals among them, and the only open items are the two 'tool:' rows of release 1.0, which the stand-in checks pass.
+``signoff run signoff/musselshell.toml --release`` on the same checkout and build gave ``SIGNOFF FAIL``: 28 passed;
+failed: routing and electrical, the two rows that the release holds as failures; record passed (16 of 16) against the
+row that run 29's ``--record`` had written.
+
+=============================================== ========================== ==========================
+figure                                          release 1.0 (run 26)       release 1.1 (run 29)
+=============================================== ========================== ==========================
+power at full load, sign-off, typical           14.332 mW                  11.961 mW (goal 12.5 mW)
+standard-cell power, full load and idle         11.547 and 0.978 mW, 8.5%  9.117 and 0.405 mW, 4.4%
+clock tree buffers and delay cells              5.340 mW (run 27)          3.010 mW
+clk register arrival at slow, min to max        4.592 to 5.818 ns (run 27) 3.111 to 3.615 ns
+setup at slow, hold                             +0.037 ns, +0.079 ns       +0.055 ns, +0.059 ns
+clock-to-out at slow, sign-off: tdm_sout,       8.908, 8.712, 8.088 ns     8.148, 8.001, 7.712 ns
+tdm_rout, spi_miso (budget 12 ns)
+macro paths at slow                             0.780 ns                   0.838 ns
+utilization, start to final                     52.4% to 62.1%             52.4% to 59.9%
+hold cells                                      1,179 (run 27)             594
+=============================================== ========================== ==========================
+
+Three of release 1.1's clock targets are not met, and the clock report's own check fails on them: the clk registers
+spread over 0.504 ns (target 0.5 ns), the trees' buffers take 3.010 mW (target 2.585 mW), and 13 tree buffers drive a
+single load within 50 um (target: no tree cell only for delay; the trees hold no delay cell). The record of run 29 gives
+where the trees' power goes. Every other project check passes.
+
+Open items of run 29, with their figures and causes (``signoff/pending``):
 
 * electrical capacitance ('tool:'): the three tri-state pads' pins carry 10.25 pF, the board's 10 pF and the pad's own
-  0.25 pF, against their tables' 10 pF. ``scripts/check_pad_load.tcl`` stands in and passes. No other pin is over its
-  limit (run 25's sign-off lists the three pads alone).
+  0.25 pF, against their tables' 10 pF. ``scripts/check_pad_load.tcl`` stands in and passes. With the row removed,
+  sign-off on run 29 lists no other pin over its limit.
 * routing top_layer ('tool:'): the command counts the 24 bond-pad ports on TopMetal2. ``scripts/check_route_layers.tcl``
   stands in and passes: every signal wire and via is on Metal1 to Metal5.
 
-Run 26's views were built, and ``make check-views`` read each of them back and passed.
+Run 29's views were built, and ``make check-views`` read each of them back and passed. The commits after ``ae3d302``
+add two tables to the clock report's output, with a case of its self-test, the run's record, these notes, the README,
+the integration notes and the reason text of the two open rows; none of them is an input of a flow stage or of the
+sign-off configuration's checks.
 
-Commit ``e9180b3``, after the release, changes only the time stamp of the second ECO round's unchanged copy and a
-comment in ``flow/eco.tcl``; it has not been run through the flow.
+Release 1.0
+-----------
+
+Release 1.0 is commit ``e6bc526``, and it is still built from that commit: the flow of later commits builds release
+1.1. Its release run is run 26, ``make signoff NUM_CORES=10`` from a clean checkout of commit ``6bdc927``, whose
+checkout moved to ``e6bc526`` during the ECO stage, before the views and the sign-off run; the two commits differ only
+in ``signoff/pending`` (``runs/r25_estimate_scale.rst``). It took 3 h 26 min. Its verdict was ``SIGNOFF OPEN`` with
+the same two 'tool:' rows open, and ``signoff run signoff/musselshell.toml --release`` on the same checkout and build
+gave ``SIGNOFF FAIL``: 28 passed; failed: routing and electrical; record passed (16 of 16). Commit ``e9180b3``, after
+the release, changes only the time stamp of the second ECO round's unchanged copy and a comment in ``flow/eco.tcl``.
 
 Contents
 --------
 
-The repository at the release commit holds the design and everything that builds and checks it.
+The repository at a release commit holds the design and everything that builds and checks it.
 
 ======================= ===============================================================================================
 folder                  content
@@ -97,7 +136,7 @@ command                         result
                                 ``openroad -exit -no_init scripts/pad_list.tcl``
 =============================== ========================================================================================
 
-The tools are those that the README lists. The release is built with signoff 1.6d, OpenROAD 26Q2, OpenSTA 3.1.0, Yosys
+The tools are those that the README lists. Releases 1.0 and 1.1 were built with signoff 1.6d, OpenROAD 26Q2, OpenSTA 3.1.0, Yosys
 0.69, Verilator 5.046, Icarus Verilog 13.0 and KLayout 0.30.8, with the IHP SG13G2 kit installed in ``$PDK_ROOT``.
 
 Verification

@@ -13,7 +13,8 @@ Scan chains
 
 Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, a few sized up to ``sg13g2_sdfrbpq_2``) in one of four
 chains, and the chain lengths lie within 5% of each other so that they fit the tester's four channels. The figures are
-those of run 26's final netlist, read by ``scripts/check_scan_chains.py``.
+those of run 29's final netlist (release 1.1), read by ``scripts/check_scan_chains.py``; run 26's (release 1.0) were the
+same.
 
 ===== ====================== ======================== =========== ======= ===================================
 chain scan input (pin)       scan output (pin)        flip-flops  lockup  clock trees in shift order
@@ -152,7 +153,7 @@ bench ``+test=bist``: BIST started over SPI  RTL with the kit's SRAM simulation 
 during full load, result read over SPI and
 on the pad
 sign-off ``gatesim``: every bench run, the   synthesised and final netlists, kit cell and passes, 24 of 24 items
-BIST run included, from three random starts  SRAM models, no delays                       (run 26)
+BIST run included, from three random starts  SRAM models, no delays                       (runs 26 and 29)
 and from all ones
 ``tests/bist_fault``: a stuck-at cell in     RTL with the kit's SRAM models, one macro    fails as planted: STATUS,
 ``coef_b2_hi``, ``hist1`` and ``syn`` in     faulty at a time                             ``BIST_MAP`` and ``bist_fail``
@@ -160,7 +161,7 @@ turn                                                                            
 ``tests/unit/ec_bist_tb.sv``: the engine     RTL of the BIST engine with behavioural      passes, 10,250 cycles a run
 alone, clean and with a stuck macro          macros in the testbench
 ``tests/scan_shift``: a pattern shifted      final netlist with the kit's cell models     passes, every chain, no
-through every chain                          (Icarus), no delays                          mismatch (run 26)
+through every chain                          (Icarus), no delays                          mismatch (runs 26 and 29)
 ============================================ ============================================ ==============================
 
 Not done: no ATPG patterns or fault coverage, no simulation of a capture cycle, no at-speed test, no timing-annotated

@@ -38,6 +38,7 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 26    make signoff, whole    +0.037   0.000    +0.079  0          0     1,014,544    r25_estimate_scale.rst
 27    rebuild of d1813a0     +0.037   0.000    +0.079  0          0     1,014,544    r27_clock_trees.rst
 28    sign-off, no drc, lvs  +0.055   0.000    +0.059  0          0     1,014,544    r27_clock_trees.rst
+29    make signoff, whole    +0.055   0.000    +0.059  0          0     1,014,544    r29_release_1_1.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Run 14's second row is its whole sign-off run, at the slow corner with sign-off's scaled wire capacitance; its hold
@@ -70,6 +71,11 @@ Run 25 is the ECO stage of ``6bdc927`` on run 23's routed database, with the fin
 and electrical. Run 26 is ``make signoff NUM_CORES=10`` from a clean checkout of ``6bdc927`` (moved to ``e6bc526``,
 which changes only ``signoff/pending``, before its sign-off run), the release run, with ``SIGNOFF OPEN``
 (``r25_estimate_scale.rst``, with its stage times). Hold in both rows is the worst over every mode and corner.
+
+Run 27 rebuilds release 1.0 from a clean checkout of ``d1813a0`` as the clock report's baseline, and run 28 is the flow
+of ``d206108`` with its own clock trees and a partial sign-off run (``r27_clock_trees.rst``). Run 29 is ``make signoff
+NUM_CORES=10`` from a clean checkout of ``ae3d302``, the release run of release 1.1, with ``SIGNOFF OPEN``
+(``r29_release_1_1.rst``, with its stage times); it repeats run 28's flow exactly.
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
 repair, so its slack is the unrepaired figure. In run 06 the core is 2,260.32 x 2,294.46 um and the die 3,020 um
