@@ -224,5 +224,10 @@ Not run or open
 * The ECO still destroys and reroutes the nets whose wires end on SRAM and pad pins in every round that routes
   (``r27_clock_trees.rst``); run 29's single ECO route took 18 minutes.
 * The hold cell after ``u_suppressor.step[2]`` remains (``hold41178``), from the ECO's raised SRAM hold uncertainty.
+  Timed in run 29's sign-off sessions of func, it stands only on the paths to ``A_ADDR[0]`` of ``u_suppressor.ana``
+  and ``A_ADDR[2]`` of ``u_suppressor.syn``: hold +0.670 and +0.90 ns at fast, setup 6.68 and 5.71 ns at slow. The
+  path to ``ana`` passes a second hold cell (``hold41179``); the two give it 0.576 ns at fast. ``step[2]``'s worst
+  setup path (+0.71 ns at slow, to ``u_suppressor.mul_a_left[3]``) passes no hold cell, so run 22's case of a hold
+  cell at the head of the worst setup path is not repeated here, but the SRAM inputs are padded beyond sign-off's need.
 * The six proposed clock gates are not built (design review G1 to G4).
 * The slower machine's time is estimated from run 27's ratio, not measured.
