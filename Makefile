@@ -283,12 +283,36 @@ clock-report-selftest:
 gate-activity-selftest:
 	bash tests/gate_activity/selftest.sh
 
+# a frame handed over in the cycle in which the waiting frame is taken, on the RTL, on release 1.1's RTL (which must
+# fail with the repeated and the skipped frame) and on a final netlist
+.PHONY: overrun overrun-mutants overrun-release overrun-gate
+OVERRUN_NETLIST ?= $(FLOW_WORK)/6_final.v
+
+overrun:
+	bash tests/overrun/run.sh rtl
+
+overrun-mutants:
+	bash tests/overrun/mutants.sh
+
+overrun-release:
+	mkdir -p $(STAGE_LOG)
+	bash tests/overrun/run.sh rtl-release ae3d302 > $(STAGE_LOG)/overrun_release.log 2>&1; \
+	status=$$?; grep "^FAIL\|^overrun handover" $(STAGE_LOG)/overrun_release.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL: frame .* processed twice on channel .*, frame .* skipped" \
+			$(STAGE_LOG)/overrun_release.log; then \
+		echo "overrun-release: release ae3d302 did not fail with a repeated frame"; exit 1; \
+	fi; \
+	echo "overrun-release: release ae3d302 fails as expected"
+
+overrun-gate:
+	bash tests/overrun/run.sh gate $(OVERRUN_NETLIST)
+
 # clock gate activity in the power workload, outside the tests since its bench takes about two minutes to build
 gate-activity:
 	bash scripts/gate_activity.sh
 
-test: unit bist-fault long xprop scan-selftest density-selftest route-layers-selftest utilization-selftest \
-    macro-slack-selftest pad-load-selftest clock-report-selftest gate-activity-selftest
+test: unit overrun overrun-mutants bist-fault long xprop scan-selftest density-selftest route-layers-selftest \
+    utilization-selftest macro-slack-selftest pad-load-selftest clock-report-selftest gate-activity-selftest
 
 # continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
 ci-signoff:

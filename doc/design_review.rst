@@ -8,7 +8,8 @@ the idle-power figure of run 17 (19.0% of full load). T5 to T7 come from the rev
 and to the SRAM clock branches that followed run 21 (macro read paths at 0.300 ns, utilization 64.7%). U1 to U5 come
 from the review of the clock trees of release 1.1, which replace the delay-cell balance of T1, T2, T5 and T6 by the
 construction in the clocking document. G1 to G4 come from the review of six narrower clock gates that the gate activity
-measurement proposed, which are not yet built. A test or run that does not exist yet is marked as planned.
+measurement proposed, which are not yet built. H1 to H6 come from the review of the overrun handover fix of release
+1.2, made before the fix was built. A test or run that does not exist yet is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +263,45 @@ measurement proposed, which are not yet built. A test or run that does not exist
      - minor
      - The text is corrected.
      - none (text)
+   * - H1
+     - The waiting frame A is taken in the cycle in which frame B is handed over, so ``frame_start`` of B comes in the
+       first sweep cycle. The sweep and the turns read B from the moved read bank, A is skipped, and B's
+       ``frame_start`` sets ``pending_frame`` again, so every channel's state sees B twice.
+     - serious
+     - ``frame_start`` sets ``pending_frame`` only when no turn remains to be started. B is then read once, by the
+       turns of the frame taken with it. A is dropped, since reception overwrites its bank from then on.
+     - ``tests/overrun`` (fails on release 1.1's RTL and final netlist), the sequencer unit bench's directed case
+   * - H2
+     - An overrun that lasts several frames, as with a slow core clock in bring-up. In release 1.1 every handover
+       during the turns made the remaining turns read the new frame, which was then taken again from
+       ``pending_frame``, so each channel after the handover saw that frame twice.
+     - serious
+     - The rule of H1. A frame handed over during the turns is read only by the turns that remain, and the core takes
+       the next frame at the following ``frame_start``. Frames are dropped, and every frame goes out as silence as
+       before.
+     - ``tests/overrun``, and ``+test=overrun`` of the bench (silence, ``FRAME_OVERRUN`` and its interrupt)
+   * - H3
+     - A frame with no turn (a BIST frame, or no channel enabled) has nothing that reads the bank after the sweep.
+       A ``frame_start`` in its sweep is kept, so the same bank is taken again after it, and its Sout and Rout copies
+       are made a second time.
+     - minor
+     - None needed: the first pass gave no channel a turn, so each channel's state still sees the frame at most once,
+       and ``frame_count`` advances as for any frame without turns.
+     - reasoning only
+   * - H4
+     - A BIST request waits for a take. With a ``frame_start`` dropped during the turns, the BIST frame is the next
+       frame taken, one frame later than without the overrun.
+     - minor
+     - The specification says so. The enables around ``BIST_EN`` and the end of the run are unchanged (R5).
+     - ``+test=bist`` of the bench, the sequencer unit bench's BIST cases
+   * - H5
+     - The core datapath reset in the middle of an overrun clears ``pending_frame`` and ``remaining``, and the TDM
+       port's detector ignores a handover for three cycles after the reset.
+     - minor
+     - No change. A frame handed over while the reset is set is not processed, as specified.
+     - ``+test=soft_resets`` of the bench, the sequencer unit bench's core reset case
+   * - H6
+     - ``FRAME_OVERRUN`` is also set for a dropped frame, and software cannot tell a dropped frame from a late one.
+     - minor
+     - None: the flag reports that processing did not keep up, which both cases mean.
+     - ``+test=overrun`` of the bench

@@ -184,7 +184,11 @@ Rout always carries Rin, retimed to the Sout frame.
 
 ``irq`` is high while an enabled bit of ``IRQ_STATUS`` (0x04) is set, and each bit is cleared by writing 1 to it.
 ``FRAME_OVERRUN`` in ``STATUS`` means that a frame's processing did not end before the next frame arrived. It is not
-expected at 104 MHz, and it points to a clock or frame-pulse fault on the board.
+expected at 104 MHz, and it points to a clock or frame-pulse fault on the board, or to a core clock that is run slow
+during bring-up. While frames overrun, every mapped slot of Sout and Rout carries the silence code of its law, and the
+core drops frames. A frame that arrives while turns remain is read by those turns and is not processed again, so each
+channel's canceller and suppressor see every frame at most once and in order, and adaptation carries on from the frames
+that were processed. Release 1.1 could process one frame twice in this case.
 
 Known limits
 ------------

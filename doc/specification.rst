@@ -57,13 +57,21 @@ turn and every channel's Sout carries its Sin code.
 After the canceller has finished a channel's turn, the suppressor processes the channel's residual. The frame's processing
 ends when the last turn and the suppressor's last channel have finished and the last Sout word is written. The number of
 core cycles from ``frame_start`` to that point is reported in ``FRAME_CYCLES``. At four lanes and full load it is
-``32 x 264`` plus the sweep and the suppressor's tail, about 10,000 at two lanes and 7,400 at four. A ``frame_start`` that arrives before the end of processing sets
-``FRAME_OVERRUN`` and is processed once the current frame has ended.
+``32 x 264`` plus the sweep and the suppressor's tail, about 10,000 at two lanes and 7,400 at four.
+
+A ``frame_start`` that arrives before the end of processing is an overrun and sets ``FRAME_OVERRUN``. The read bank
+moves with every ``frame_start``, so a turn that starts after it reads the new frame. A frame handed over while turns
+remain is therefore read by those turns and is never taken as a frame of its own. A frame handed over once every turn
+has started waits, and is taken when the current frame has ended. This holds in the cycle of a take too: a frame
+handed over in the cycle in which the waiting frame is taken replaces it, and the waiting frame is dropped. Each
+channel's canceller and suppressor state thus sees every frame at most once, and in the order of reception. In an
+overrun that lasts several frames, frames are dropped and go out as the silence code.
 
 BIST runs and resets in the frame schedule
 ------------------------------------------
 
-A BIST request (``BIST_START``) is taken at the next ``frame_start``. That frame is a BIST frame: the sweep writes
+A BIST request (``BIST_START``) is taken with the next frame that the sequencer takes, which is the frame of the next
+``frame_start`` unless that arrives during an overrun. That frame is a BIST frame: the sweep writes
 Sout = Sin and Rout = Rin for every channel, no channel gets a turn, and the run starts right after the sweep. A run
 takes fewer than 12,000 cycles, so it ends inside the BIST frame. Every channel is fresh from the next frame. A request
 written over SPI during the reception of input frame F therefore makes frame F the BIST frame.
@@ -201,13 +209,14 @@ saturated step of the error's sign. In the suppressor the ratio ``r`` is 32767 w
 The sequencer takes a frame at ``frame_start``, sweeps channels 0 to 31 in cycles 1 to 32 and starts the first turn in
 cycle 34. ``frame_done`` comes with the last Sout write, and the next frame, the clearing of fresh flags and a BIST start
 also wait until the canceller and suppressor are idle. ``FRAME_OVERRUN`` is set when a ``frame_start`` arrives during
-the sweep or the turns. A BIST run lasts 10,250 cycles (March C- with a solid background).
+the sweep or the turns. Such a ``frame_start`` is kept for the next take only when no turn remains to be started. A BIST
+run lasts 10,250 cycles (March C- with a solid background).
 
 The TDM port hands a frame over at the frame pulse and transmits a frame only if the core has written it completely
 (``frame_done``) by bit period 1020 of the frame before. Otherwise the frame goes out as the silence code. The port takes the sweep's first write (Rout of channel 0) as
 the start of a frame's writes and counts only a ``frame_done`` that follows it, and a completed bank takes no more
-writes until the next handover. On an overrun, a frame that waits for the one in processing reads the bank handed over
-last, so its codes can mix two frames, and it is not sent unless it is completed in time. Channels
+writes until the next handover. On an overrun, the turns that start after a handover read the new bank, so a frame's
+codes can come from two frames, each channel's from one. Such a frame is not sent unless it is completed in time. Channels
 that share a slot all receive it, and the lowest of them transmits. An unmapped channel reads the silence code of its
 law.
 

@@ -160,3 +160,22 @@ one cycle after an edge with a word at stage 3, which opens the gate. Its other 
 conditions, which the gate's enable contains. With the mutant in place the ``test_mode`` run passes, as do all the
 others. The test enables are exercised on the netlist by the scan shift simulation (``tests/scan_shift``), where a gate
 that stayed closed would stop its flip-flops from shifting.
+
+Overrun handover
+----------------
+
+``tests/overrun`` checks the rule of the frames section of the specification for a frame handed over during an
+overrun. Its bench drives the pins with ``tdm_clk`` at the core clock's period and a fixed phase, so that one line bit is
+one core cycle, and places each frame pulse at a chosen bit. Channels 4 to 6 are mapped, and every slot of line frame
+``f`` carries Rin ``f`` and Sin ``f ^ 0x5A``. At every turn it records the channel and the codes that the sequencer hands
+to the canceller, and it fails when a channel reads a frame twice, reads frames out of order, or reads Rin and Sin of two
+frames. A calibration trial gives the cycle in which a waiting frame is taken, and the later trials hand the next frame
+over two cycles before to two cycles after it, between the turns, in the last launch cycle and in the cycle after it.
+The run fails if no take of a waiting frame met a ``frame_start`` in the first sweep cycle.
+
+The test runs on the RTL in ``make test``, on release 1.1's RTL (``make overrun-release``, which must fail) and on a
+final netlist (``make overrun-gate``, with the kit's cell models and 1 ns on every register output). On release 1.1's
+RTL and on its final netlist it prints ``FAIL: frame 15 processed twice on channel 4, frame 14 skipped`` and ten more
+such lines. ``tests/overrun/mutants.sh`` applies five mutants to the sequencer's condition for keeping a frame, and the
+test must fail each of them. The test covers three channels, mu-law and the chip's default lanes only, and does not
+check Sout and Rout at the pins.

@@ -177,9 +177,13 @@ module ec_dt_seq #(
             else
                 bist_pending <= bist_pending | bist_request;
 
+            // The read bank moves with frame_start, so turns that start after it read the new frame. A frame handed
+            // over while turns remain is therefore read by those turns and never taken again; only one that comes
+            // once every turn has started waits for the next take. Each channel's state sees each frame at most
+            // once, and in order.
             if (take)
                 pending_frame <= 1'b0;
-            else if (frame_start & (state != IDLE))
+            else if (frame_start & (state != IDLE) & ~any_remaining)
                 pending_frame <= 1'b1;
 
             case (state)

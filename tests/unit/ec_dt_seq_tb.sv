@@ -152,7 +152,9 @@ module ec_dt_seq_tb;
         end
     endtask
 
-    // g.711 compression, as in the itu-t reference encoder
+    // g.711 compression as the reference model does it
+    // The model shifts a negative mu-law value before it takes the magnitude, where the ITU-T reference encoder takes
+    // the one's complement first. 508 of the 65,536 inputs give a code one step apart (-7291 gives 0x22, not 0x23).
     function automatic [7:0] compress(input reg a_law, input reg [15:0] linear);
         integer value;
         integer magnitude;
@@ -175,7 +177,7 @@ module ec_dt_seq_tb;
                     code = code | 8'h80;
                 compress = code ^ 8'h55;
             end else begin
-                magnitude = ((value < 0) ? ((-value - 1) >>> 2) : (value >>> 2)) + 33;
+                magnitude = ((value < 0) ? -(value >>> 2) : (value >>> 2)) + 33;
                 if (magnitude > 8191)
                     magnitude = 8191;
                 segment = 1;
@@ -193,11 +195,16 @@ module ec_dt_seq_tb;
     endfunction
 
     // tdm port core half
-    reg  [7:0]  rin_code [0:31];
-    reg  [7:0]  sin_code [0:31];
+    // Two banks of codes, each with the number of the frame written into it. New codes go into the bank not being
+    // read, and the read bank moves with frame_start, as in the TDM port.
+    reg  [7:0]  rin_code [0:63];
+    reg  [7:0]  sin_code [0:63];
+    integer     bank_frame [0:1];
+    integer     frames_written = 0;
+    reg         read_bank = 1'b0;
 
-    assign rd_rin = rin_code[rd_channel];
-    assign rd_sin = sin_code[rd_channel];
+    assign rd_rin = rin_code[{read_bank, rd_channel}];
+    assign rd_sin = sin_code[{read_bank, rd_channel}];
 
     // suppressor side of the double-talk read: the word is valid in cycle 2 only
     reg  [63:0] gain_word [0:31];
@@ -231,6 +238,10 @@ module ec_dt_seq_tb;
 
     integer     frame_begin;
     integer     frames_taken = 0;
+    integer     remaining_ref = 0;
+    integer     absorbed = 0;
+    integer     last_frame_read [0:31];
+    integer     turns_reading [0:255];
     integer     turns_in_frame;
     integer     last_turn;
     integer     last_channel;
@@ -262,6 +273,7 @@ module ec_dt_seq_tb;
             holdoff_ref = holdoff;
             recovery_ref = recovery;
             bist_frame_ref = bist_queued | bist_busy | bist_go;
+            remaining_ref = bist_frame_ref ? 32'd0 : ch_enable;
             turns_in_frame = 0;
             last_channel = -1;
             done_cycle = -1;
@@ -288,8 +300,15 @@ module ec_dt_seq_tb;
     endtask
 
     // sample checks
+    // Each check sees the values from before the edge, which are also those the sequencer registers at it, so the
+    // codes and read bank sampled here are those of a turn launched or a sweep word written at this edge.
     reg         frame_pending_ref = 1'b0;
     reg         busy_ref = 1'b0;
+    reg  [31:0] remaining_now;
+    reg  [4:0]  rd_channel_q = 5'd0;
+    reg  [7:0]  rd_rin_q = 8'd0;
+    reg  [7:0]  rd_sin_q = 8'd0;
+    integer     read_frame_q = 0;
     integer     due;
     integer     gains;
     reg         near;
@@ -302,14 +321,23 @@ module ec_dt_seq_tb;
         if (!rst_n) begin
             busy_ref = 1'b0;
             frame_pending_ref = 1'b0;
+            remaining_ref = 0;
         end else begin
             // frame acceptance
+            // A frame handed over while turns remain is read by those turns and never taken. Only one that comes
+            // once every turn has started, the turn launched at the last edge included, waits for the next take.
+            remaining_now = remaining_ref;
+            if (turn_start)
+                remaining_now[turn_channel] = 1'b0;
             if (frame_start) begin
-                if (busy_ref) begin
-                    frame_pending_ref = 1'b1;
-                end else begin
+                if (!busy_ref) begin
+                    frame_pending_ref = 1'b0;
                     take_frame;
                     busy_ref = 1'b1;
+                end else if (remaining_now == 32'd0) begin
+                    frame_pending_ref = 1'b1;
+                end else begin
+                    absorbed = absorbed + 1;
                 end
             end
 
@@ -332,8 +360,17 @@ module ec_dt_seq_tb;
                     fail("turn spacing differs from TURN");
                 if (!dt_read || dt_channel != turn_channel)
                     fail("dt_read not in cycle 0 of the turn");
-                if (turn_rin !== rin_code[turn_channel] || turn_sin !== sin_code[turn_channel])
+                if (turn_channel !== rd_channel_q || turn_rin !== rd_rin_q || turn_sin !== rd_sin_q)
                     fail("turn codes differ from the handed-over codes");
+                if (!remaining_ref[turn_channel])
+                    fail("second turn of a channel in one frame");
+                remaining_ref[turn_channel] = 1'b0;
+
+                // each channel reads each frame at most once, and in order
+                if (read_frame_q <= last_frame_read[turn_channel])
+                    fail("turn reads a frame that the channel has read already");
+                last_frame_read[turn_channel] = read_frame_q;
+                turns_reading[read_frame_q % 256] = turns_reading[read_frame_q % 256] + 1;
                 if (turn_law !== law_ref[turn_channel])
                     fail("turn_law differs from the frame snapshot");
                 if (turn_mu !== mu_ref || turn_delta !== delta_ref || turn_floor !== floor_ref)
@@ -392,7 +429,7 @@ module ec_dt_seq_tb;
             if (rout_we) begin
                 checks = checks + 1;
                 rout_writes[wr_channel] = rout_writes[wr_channel] + 1;
-                if (rout_code !== rin_code[wr_channel])
+                if (wr_channel !== rd_channel_q || rout_code !== rd_rin_q)
                     fail("Rout code differs from Rin");
             end
 
@@ -402,7 +439,7 @@ module ec_dt_seq_tb;
                 if (bist_frame_ref || !enable_ref[wr_channel]) begin
                     if (!rout_we)
                         fail("Sout of a swept channel written outside the sweep");
-                    if (sout_code !== sin_code[wr_channel])
+                    if (sout_code !== rd_sin_q)
                         fail("Sout of a swept channel differs from Sin");
                 end else begin
                     if (rout_we)
@@ -442,6 +479,11 @@ module ec_dt_seq_tb;
             if (bist_request)
                 bist_queued = 1'b1;
         end
+
+        rd_channel_q = rd_channel;
+        rd_rin_q = rd_rin;
+        rd_sin_q = rd_sin;
+        read_frame_q = bank_frame[read_bank];
     end
 
     // canceller and suppressor stand-ins
@@ -493,9 +535,11 @@ module ec_dt_seq_tb;
     // frame stimulus
     task automatic new_codes;
         begin
+            frames_written = frames_written + 1;
+            bank_frame[!read_bank] = frames_written;
             for (c = 0; c < 32; c = c + 1) begin
-                rin_code[c] = $urandom;
-                sin_code[c] = $urandom;
+                rin_code[{!read_bank, c[4:0]}] = $urandom;
+                sin_code[{!read_bank, c[4:0]}] = $urandom;
                 gain_word[c] = ($urandom % 4 == 0) ? {$urandom, $urandom} & 64'h3333_3333_3333_3333
                                                    : 64'hcccc_cccc_cccc_cccc;
             end
@@ -507,6 +551,7 @@ module ec_dt_seq_tb;
         begin
             @(posedge clk);
             #1 frame_start = 1'b1;
+            read_bank = !read_bank;
             @(posedge clk);
             #1 frame_start = 1'b0;
         end
@@ -540,8 +585,40 @@ module ec_dt_seq_tb;
         end
     endtask
 
+    // until the reference has finished every frame, taken or waiting
+    task automatic wait_frame_end;
+        begin
+            @(posedge clk);
+            #1;
+            while (busy_ref || frame_pending_ref) begin
+                @(posedge clk);
+                #1;
+            end
+            repeat (20) @(posedge clk);
+            #1;
+        end
+    endtask
+
+    task automatic expect_frames(input integer taken, input integer absorbed_count, input integer frame,
+                                 input integer readers, input [8*64-1:0] text);
+        begin
+            checks = checks + 1;
+            if (frames_taken != taken || absorbed != absorbed_count || turns_reading[frame] != readers
+                    || dut.pending_frame) begin
+                $display("ERROR cycle %0d: %0s: %0d frames taken, %0d handed over during turns, %s%0s", cycle, text,
+                         frames_taken, absorbed, $sformatf("frame %0d read by %0d turns", frame, turns_reading[frame]),
+                         dut.pending_frame ? ", a frame waiting" : "");
+                errors = errors + 1;
+            end
+        end
+    endtask
+
     integer f;
     integer frames_before;
+    integer absorbed_before;
+    integer waiting_frame;
+    integer handed_frame;
+    integer readers;
 
     initial begin
         fresh_ref = 32'hffff_ffff;
@@ -549,8 +626,14 @@ module ec_dt_seq_tb;
         count_ref = 9'd0;
         bist_queued = 1'b0;
         bist_frame_ref = 1'b0;
-        for (c = 0; c < 32; c = c + 1)
+        bank_frame[0] = 0;
+        bank_frame[1] = 0;
+        for (c = 0; c < 32; c = c + 1) begin
             scheduled_cycle[c] = -1;
+            last_frame_read[c] = 0;
+        end
+        for (c = 0; c < 256; c = c + 1)
+            turns_reading[c] = 0;
 
         #1 rst_n = 1'b0;
         repeat (4) @(posedge clk);
@@ -590,16 +673,84 @@ module ec_dt_seq_tb;
         frame(FRAME, 1'b0);
         frame(FRAME, 1'b0);
 
-        // overrun: the next frame pulse comes during the turns
+        // overrun: the next frame pulse comes during the turns, which then read it, and it is never taken
         ch_enable = 32'hffff_ffff;
         frames_before = frames_taken;
+        absorbed_before = absorbed;
         new_codes;
         pulse_frame_start;
         repeat (2000) @(posedge clk);
-        frame(FRAME, 1'b0);
+        new_codes;
+        pulse_frame_start;
+        readers = $countones(remaining_ref);
+        repeat (FRAME) @(posedge clk);
         checks = checks + 1;
-        if (overruns != 1 || frames_taken != frames_before + 2)
-            fail("overrun frame not flagged or not processed");
+        if (overruns != 1)
+            fail("overrun not flagged");
+        expect_frames(frames_before + 1, absorbed_before + 1, frames_written, readers, "overrun during the turns");
+
+        // A frame handed over after the last launch waits, and is taken once the frame ends. The next one is handed
+        // over so that its frame_start comes in the first SWEEP cycle of that take: the waiting frame is then never
+        // read, and the turns read the new one once.
+        ch_enable = 32'h0000_0f0f;
+        frames_before = frames_taken;
+        absorbed_before = absorbed;
+        new_codes;
+        pulse_frame_start;
+        wait (turns_in_frame == 8);
+        repeat (3) @(posedge clk);
+        #1 new_codes;
+        waiting_frame = frames_written;
+        pulse_frame_start;
+        checks = checks + 1;
+        if (!dut.pending_frame || dut.state == 2'd0)
+            fail("frame after the last launch not waiting");
+        while (!(dut.state == 2'd0 && dut.pending_frame)) begin
+            @(posedge clk);
+            #1;
+        end
+        new_codes;
+        handed_frame = frames_written;
+        pulse_frame_start;
+        checks = checks + 1;
+        if (dut.state != 2'd1 || frames_taken != frames_before + 2)
+            fail("waiting frame not taken in the cycle before the frame_start");
+        wait_frame_end;
+        expect_frames(frames_before + 2, absorbed_before + 1, handed_frame, 8, "handover in the first SWEEP cycle");
+        expect_frames(frames_before + 2, absorbed_before + 1, waiting_frame, 0, "handover in the first SWEEP cycle");
+
+        // frame_start in the cycle of the last launch: that turn reads the new frame, which is not taken again
+        frames_before = frames_taken;
+        absorbed_before = absorbed;
+        new_codes;
+        pulse_frame_start;
+        while (!(dut.state == 2'd2 && dut.turn_wait == 9'd1 && $countones(dut.remaining) == 1)) begin
+            @(posedge clk);
+            #1;
+        end
+        new_codes;
+        handed_frame = frames_written;
+        pulse_frame_start;
+        wait_frame_end;
+        expect_frames(frames_before + 1, absorbed_before + 1, handed_frame, 1, "handover in the last launch cycle");
+
+        // frame_start in the cycle after the last launch: the frame waits and every channel reads it after the take
+        frames_before = frames_taken;
+        absorbed_before = absorbed;
+        new_codes;
+        pulse_frame_start;
+        while (!(dut.launch && $countones(dut.remaining) == 1)) begin
+            @(posedge clk);
+            #1;
+        end
+        new_codes;
+        handed_frame = frames_written;
+        pulse_frame_start;
+        checks = checks + 1;
+        if (!dut.pending_frame)
+            fail("frame handed over after the last launch not waiting");
+        wait_frame_end;
+        expect_frames(frames_before + 2, absorbed_before, handed_frame, 8, "handover after the last launch");
 
         // core datapath reset during the turns
         ch_enable = 32'h0000_ffff;
