@@ -106,21 +106,57 @@ $(FLOW_WORK)/5_2_route.odb: $(FLOW_WORK)/5_1_grt.odb $(STAMPS)/5_2_settings.txt 
 # repair at extracted parasitics, routed incrementally
 eco: $(FLOW_WORK)/5_4_eco.odb
 
-$(eval $(call content_stamp,5_3_eco,flow/eco.tcl flow/clock_cells.tcl flow/scenes.tcl flow/rebuffer_chains.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
+$(eval $(call content_stamp,5_3_eco,flow/eco.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/clock_cells.tcl flow/scenes.tcl flow/rebuffer_chains.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
 $(FLOW_WORK)/5_3_eco.odb: $(FLOW_WORK)/5_2_route.odb $(STAMPS)/5_2_settings.txt $(STAMPS)/5_3_eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_3_eco.log
 
 # a second round on the first round's routed result
-$(eval $(call content_stamp,5_4_eco,flow/eco.tcl flow/clock_cells.tcl flow/scenes.tcl flow/rebuffer_chains.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
+$(eval $(call content_stamp,5_4_eco,flow/eco.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/clock_cells.tcl flow/scenes.tcl flow/rebuffer_chains.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
 $(FLOW_WORK)/5_4_eco.odb: $(FLOW_WORK)/5_3_eco.odb $(STAMPS)/5_4_eco.sha
 	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_4_eco.log
+
+# release 1.2: a functional patch on release 1.1's final database
+# The base is built by release 1.1's own Makefile from its commit, in a clean environment, with the thread count of
+# its release run, so that it is that database exactly.
+RELEASE_BASE = ae3d302
+BASE_CORES = 10
+BASE_WORK = build/base
+export PATCH_BASE = $(abspath $(BASE_WORK)/flow)
+PATCH_REGISTERS = u_dt_seq.pending_frame$$_DFFE_PN0P_
+
+.PHONY: base patch
+
+base: $(PATCH_BASE)/6_final.gds
+
+$(PATCH_BASE)/6_final.gds:
+	rm -rf $(BASE_WORK)/src
+	mkdir -p $(BASE_WORK)/src
+	git archive $(RELEASE_BASE) | tar -x -C $(BASE_WORK)/src
+	cd $(BASE_WORK)/src && env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" PDK_ROOT="$$PDK_ROOT" \
+		FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" \
+		$(MAKE) final FLOW_WORK=$(PATCH_BASE) NUM_CORES=$(BASE_CORES)
+
+patch: $(FLOW_WORK)/6_2_eco.odb
+
+$(eval $(call content_stamp,6_1_patch,flow/patch.tcl flow/patch_cone.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/spares.tcl \
+	flow/scenes.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
+$(FLOW_WORK)/6_1_patch.odb: $(PATCH_BASE)/6_final.gds $(FLOW_WORK)/1_synth.odb $(STAMPS)/5_2_settings.txt \
+		$(STAMPS)/6_1_patch.sha
+	PATCH_REGISTERS='$(PATCH_REGISTERS)' $(OPENROAD) flow/patch_cone.tcl 2>&1 | tee $(STAGE_LOG)/6_1_patch_cone.log
+	$(OPENROAD) flow/patch.tcl 2>&1 | tee $(STAGE_LOG)/6_1_patch.log
+
+# a repair round on the patched database, copied unchanged when it meets every limit
+$(eval $(call content_stamp,6_2_eco,flow/eco.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/clock_cells.tcl flow/scenes.tcl \
+	flow/rebuffer_chains.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
+$(FLOW_WORK)/6_2_eco.odb: $(FLOW_WORK)/6_1_patch.odb $(STAMPS)/6_2_eco.sha
+	ECO_INPUT=6_1_patch ECO_OUTPUT=6_2_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/6_2_eco.log
 
 # fill cells, final views and the GDS with its seal ring
 final: $(FLOW_WORK)/6_final.gds
 
 $(eval $(call content_stamp,6_final,flow/final.tcl flow/scenes.tcl $(wildcard constraints/*.sdc)))
-$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/5_4_eco.odb $(STAMPS)/6_final.sha
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_LOG)/6_final.log
+$(FLOW_WORK)/6_final.odb: $(FLOW_WORK)/6_2_eco.odb $(STAMPS)/6_final.sha
+	FINAL_INPUT=6_2_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_LOG)/6_final.log
 
 $(eval $(call content_stamp,6_gds,flow/gds.sh flow/fill.py))
 $(FLOW_WORK)/6_final.gds: $(FLOW_WORK)/6_final.odb $(STAMPS)/6_gds.sha
@@ -205,6 +241,7 @@ UNIT_TESTS = tests/unit/run_canceller.sh tests/unit/run_align_base.sh tests/unit
 
 .PHONY: test unit bist-fault long xprop scan-selftest density-selftest route-layers-selftest utilization-selftest
 .PHONY: macro-slack-selftest pad-load-selftest clock-report-selftest gate-activity-selftest gate-activity ci ci-signoff
+.PHONY: spare-report-selftest
 
 unit:
 	for script in $(UNIT_TESTS); do bash $$script || exit 1; done
@@ -283,9 +320,12 @@ clock-report-selftest:
 gate-activity-selftest:
 	bash tests/gate_activity/selftest.sh
 
+spare-report-selftest:
+	bash tests/spares/selftest.sh
+
 # a frame handed over in the cycle in which the waiting frame is taken, on the RTL, on release 1.1's RTL (which must
 # fail with the repeated and the skipped frame) and on a final netlist
-.PHONY: overrun overrun-mutants overrun-release overrun-gate
+.PHONY: overrun overrun-mutants overrun-release overrun-gate overrun-base
 OVERRUN_NETLIST ?= $(FLOW_WORK)/6_final.v
 
 overrun:
@@ -296,23 +336,35 @@ overrun-mutants:
 
 overrun-release:
 	mkdir -p $(STAGE_LOG)
-	bash tests/overrun/run.sh rtl-release ae3d302 > $(STAGE_LOG)/overrun_release.log 2>&1; \
+	bash tests/overrun/run.sh rtl-release $(RELEASE_BASE) > $(STAGE_LOG)/overrun_release.log 2>&1; \
 	status=$$?; grep "^FAIL\|^overrun handover" $(STAGE_LOG)/overrun_release.log; \
 	if [ $$status -eq 0 ] || ! grep -q "^FAIL: frame .* processed twice on channel .*, frame .* skipped" \
 			$(STAGE_LOG)/overrun_release.log; then \
-		echo "overrun-release: release ae3d302 did not fail with a repeated frame"; exit 1; \
+		echo "overrun-release: release $(RELEASE_BASE) did not fail with a repeated frame"; exit 1; \
 	fi; \
-	echo "overrun-release: release ae3d302 fails as expected"
+	echo "overrun-release: release $(RELEASE_BASE) fails as expected"
 
 overrun-gate:
 	bash tests/overrun/run.sh gate $(OVERRUN_NETLIST)
+
+# release 1.1's final netlist, which must fail
+overrun-base: $(PATCH_BASE)/6_final.gds
+	mkdir -p $(STAGE_LOG)
+	bash tests/overrun/run.sh gate $(PATCH_BASE)/6_final.v > $(STAGE_LOG)/overrun_base.log 2>&1; \
+	status=$$?; grep "^FAIL\|^overrun" $(STAGE_LOG)/overrun_base.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL: frame .* processed twice on channel .*, frame .* skipped" \
+			$(STAGE_LOG)/overrun_base.log; then \
+		echo "overrun-base: release $(RELEASE_BASE)'s final netlist did not fail with a repeated frame"; exit 1; \
+	fi; \
+	echo "overrun-base: release $(RELEASE_BASE)'s final netlist fails as expected"
 
 # clock gate activity in the power workload, outside the tests since its bench takes about two minutes to build
 gate-activity:
 	bash scripts/gate_activity.sh
 
 test: unit overrun overrun-mutants bist-fault long xprop scan-selftest density-selftest route-layers-selftest \
-    utilization-selftest macro-slack-selftest pad-load-selftest clock-report-selftest gate-activity-selftest
+    utilization-selftest macro-slack-selftest pad-load-selftest clock-report-selftest gate-activity-selftest \
+    spare-report-selftest
 
 # continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
 ci-signoff:
@@ -373,6 +425,10 @@ own-checks: $(FLOW_WORK)/6_final.gds
 	$(call own_check,pad_load,PAD_LOAD_DESIGN=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_pad_load.tcl,^check_pad_load: PASS)
 	$(call own_check,idle_power,bash scripts/idle_power.sh,^idle_power: PASS)
 	$(call own_check,current_density,python3 scripts/current_density.py $(SIGNOFF_OUT),^current_density: PASS)
+	$(call own_check,spares,SPARE_REPORT_ODB=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/spare_report.tcl,^spare_report: PASS)
+	$(call own_check,overrun_gate,bash tests/overrun/run.sh gate $(FLOW_WORK)/6_final.v,^overrun on the netlist .*: PASS)
+	$(call own_check,overrun_base,$(MAKE) --no-print-directory overrun-base,^overrun-base: .* fails as expected)
+	$(call own_check,overrun_release,$(MAKE) --no-print-directory overrun-release,^overrun-release: .* fails as expected)
 	$(call own_check,clock_report,CLOCK_REPORT_SIGNOFF=$(SIGNOFF_OUT) CLOCK_REPORT_TARGETS=1 $(OPENROAD) scripts/clock_report.tcl,^clock_report: PASS)
 	@echo "own checks on $(FLOW_WORK)/6_final.odb:"
 	@cat $(OWN_CHECK_LOG)/verdicts

@@ -9,7 +9,7 @@ and to the SRAM clock branches that followed run 21 (macro read paths at 0.300 n
 from the review of the clock trees of release 1.1, which replace the delay-cell balance of T1, T2, T5 and T6 by the
 construction in the clocking document. G1 to G4 come from the review of six narrower clock gates that the gate activity
 measurement proposed, which are not yet built. H1 to H6 come from the review of the overrun handover fix of release
-1.2, made before the fix was built. A test or run that does not exist yet is marked as planned.
+1.2, made before the fix was built, and H7 to H9 from the review of its spare cells. A test or run that does not exist yet is marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +305,26 @@ measurement proposed, which are not yet built. H1 to H6 come from the review of 
      - minor
      - None: the flag reports that processing did not keep up, which both cases mean.
      - ``+test=overrun`` of the bench
+   * - H7
+     - A spare flip-flop left on a clock net, or with a free data input, would join a tree or a chain, and a spare whose
+       outputs drive anything would be logic without a test.
+     - serious
+     - Every input of a spare is tied low in its own cluster, the outputs are open, and the flip-flop is held in reset.
+       The spare report fails on a used output, a clocked spare flip-flop or a missing dont_touch, and the scan chain
+       check counts a connected spare flip-flop as a flip-flop without scan.
+     - ``tests/spares/selftest.sh`` and ``tests/scan_shift/selftest.sh`` (bad cases), the spare report and scan chain
+       check on the final database
+   * - H8
+     - OpenROAD refuses to connect or disconnect a pin of a dont_touch cell (ODB-0370), and the patch's routing makes a
+       net without a guide again by reconnecting its pins.
+     - minor
+     - The spares are placed once the changed nets are marked, just before incremental global routing ends. A later fix
+       clears a spare's dont_touch before it connects it.
+     - the patch stage of the release 1.2 run
+   * - H9
+     - Each bridge segment holds one cluster, so once it is used the farthest logic cell stands 576 um from a complete
+       cluster, against the 300 um of the plan.
+     - minor
+     - None: the spare report then fails, and a fix in the bridge takes its cells from the channel clusters at the
+       longer reach of a ``sg13g2_buf_4``.
+     - the spare report (planned for a later fix)

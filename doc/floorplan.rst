@@ -212,3 +212,108 @@ The lanes draw several times the average density, so the mesh share leaves room 
 carries about 6.3 mA. A TopMetal1 strap carries under 1 mA against its DC limit of 33 mA (15 mA/um at 2.2 um), and a
 Metal1 rail a few microamperes against 0.44 mA. The first limits to check in the sign-off current files are therefore the
 Via4 and TopVia1 cuts on the macro straps (0.4 and 1.4 mA per cut).
+
+Spare cells
+-----------
+
+Release 1.2 adds clusters of spare cells to the free sites of release 1.1's routed layout, so that a later fix can be
+made in the metal layers alone. ``place_spares`` (``flow/spares.tcl``) places them after the fill cells are removed and
+before the changed nets are routed, without moving any existing cell.
+
+Every cluster holds the same cells. Its gates are of the kinds that the design itself is made of (nand2, o21ai, a21oi,
+nor2 and inverters are 62% of run 29's logic cells), and together they cover a typical late fix of up to about ten
+gates: an inverted or added term in a condition, a selected data bit, a parity or compare bit, a registered signal, or a
+long net that needs a stronger driver.
+
+=================== ============ ==================================================================================
+cell                per cluster  use
+=================== ============ ==================================================================================
+``sg13g2_inv_1``    4            inversions
+``sg13g2_nand2_1``  3            two-input terms
+``sg13g2_nor2_1``   2            two-input terms
+``sg13g2_nand3_1``  1            three-input terms
+``sg13g2_a21oi_1``  1            and-or-invert terms
+``sg13g2_o21ai_1``  1            or-and-invert terms
+``sg13g2_a22oi_1``  1            two-way selection in and-or form
+``sg13g2_mux2_1``   1            selection of a data bit
+``sg13g2_xor2_1``   1            parity and compare
+``sg13g2_xnor2_1``  1            parity and compare
+``sg13g2_buf_4``    1            a long or heavily loaded net
+``sg13g2_dfrbp_1``  1            one register bit, with reset and without scan
+``sg13g2_tielo``    5            the spares' inputs, at most eight each
+=================== ============ ==================================================================================
+
+A cluster has 38 inputs, and the constraints limit every net to a fanout of 8, so it needs five tie cells. The cells of
+one cluster take 246.7 um2.
+
+Reach of a fix
+~~~~~~~~~~~~~~
+
+A fix is planned to add at most 1 ns at the slow corner to the path that it changes. In run 29, 21,437 of the 21,563
+func endpoints (99.4%) have at least that much setup slack at slow, in sign-off's own timing session. A spare's own
+stage takes up to 0.4 ns (the kit's slow tables for the cells above, at 0.3 ns input slew and 20 fF), which leaves 0.6
+ns of wire delay: 0.3 ns for the wire into the cluster and 0.3 ns for the wire out of it.
+
+The 1,759 nets of run 29 that are longer than 200 um and run at least 90% on Metal2 and Metal3 read 0.195 fF and 1.29
+ohm per um of routed length in its slow extraction, and their routes are as long as the distance between their pins (the
+median ratio of the two-pin nets over 100 um is 1.00). At slow a ``sg13g2_buf_4`` drives like 1.09 kohm and an inverter
+or nand2 of drive 1 like 4.37 kohm (the rise delay's slope between 94 and 432 fF). With the Elmore delay R (cL + 3 fF) +
+rcL\ :sup:`2`/2, 0.3 ns takes a wire of 910 um behind the buffer and of 320 um behind a cell of drive 1.
+
+The wire into the cluster hangs on the cell that drives the changed net, and 95.5% of the logic cells have drive 1, so
+every logic cell must stand within 300 um of a complete cluster. That is the bound of the spare report. The wire out of
+the cluster is driven by the spare, and through the cluster's buffer where it is long, so a fix can still reach loads up
+to 900 um away. A nor2 or an and-or-invert gate of drive 1 rises through two devices in series (about 9 kohm) and
+reaches only 150 um in 0.3 ns, so a fix on a net that such a gate drives should tap the net where its route passes
+nearest to the cluster.
+
+Number and places
+~~~~~~~~~~~~~~~~~
+
+The logic cells are the core cells less buffers, delay cells, tie cells and spares, as sign-off counts logic. Run 29's
+final database holds 74,460 core cells besides fill and antenna diodes, of which 10,743 buffers, 594 delay cells and
+8,753 tie cells, so it has 54,370 logic cells.
+
+Each channel holds two lines of clusters, at a quarter and at three quarters of the height of its rows, in ten columns
+of equal width over the core. The segments of the bridge through R1 and R4 hold rows with about 1,200 logic cells each
+(per-channel state registers of the canceller and the double-talk unit among them), and each gets one cluster at its
+centre. Two lines of seven columns would only just meet the 300 um bound. Ten columns put clusters beside every unit,
+leave room when the cells of a cluster have to be spread over nearby rows, and bring the spares within the 1 to 2% of
+the logic cells that the customer asked for.
+
+=================================== ======================= ============================================
+clusters                            centre y (um)           centre x (um)
+=================================== ======================= ============================================
+``na00`` to ``na09``, channel N     2,008.12                480.82 to 2,569.10, every 232.03
+``nb00`` to ``nb09``, channel N     2,199.01                as above
+``sa00`` to ``sa09``, channel S     847.66                  as above
+``sb00`` to ``sb09``, channel S     1,038.56                as above
+``nbr``, bridge through R1          2,489.13                1,919.76
+``sbr``, bridge through R4          557.55                  1,919.76
+=================================== ======================= ============================================
+
+The 42 clusters hold 756 spare cells, 1.39% of the logic cells, and 210 tie cells. They take 10,362 um2 of the core.
+``place_spares`` finds the centres from the macro bands and the rows, so the figures above are those of run 29's
+floorplan.
+
+Placement and connections
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells of a cluster are placed one by one, the widest first, each in the legal free site nearest the centre, in rows
+within 40 um of it (the window widens up to 320 um if needed). Spares may abut existing cells: on 30,001 of run 29's
+routed nets, no Metal1 enclosure of a Via1 reached outside the cell whose pin it lands on. The cells are placed FIRM, so
+that the legalisation of a patch's own cells leaves them where they are.
+
+Every input of a spare is tied low through a tie cell of its own cluster, and its outputs are left open. The flip-flop's
+data, clock and reset are tied as well, so it is held in reset with its output at 0, and it stands outside the clock
+trees and the scan chains. Every spare cell and tie net is dont_touch, so that timing repair leaves them alone.
+Instances are named ``spare_<cluster>_<kind>_<index>`` (``spare_sa03_nand2_1``), tie cells
+``spare_<cluster>_tie_<index>`` and tie nets ``spare_<cluster>_low_<index>``.
+
+A fix that uses a spare must first clear its dont_touch, since OpenROAD refuses to connect or disconnect a pin of a
+dont_touch instance (ODB-0370). The flip-flop's clock is then connected to the nearest leaf net of the register's own
+tree, and its reset to the reset net of the registers beside it.
+
+On a copy of run 29's final database with the fill removed, ``place_spares`` placed every cell within 29.1 um of its
+cluster's centre and ``check_placement`` passed. The spare report (``scripts/spare_report.tcl``) then found all 42
+clusters complete, and the farthest logic cell 257.1 um from the nearest one (in the bridge segment through R1).

@@ -11,10 +11,10 @@ Pin numbers are those of the Musselshell-EC pad list.
 Scan chains
 -----------
 
-Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, a few sized up to ``sg13g2_sdfrbpq_2``) in one of four
-chains, and the chain lengths lie within 5% of each other so that they fit the tester's four channels. The figures are
-those of run 29's final netlist (release 1.1), read by ``scripts/check_scan_chains.py``; run 26's (release 1.0) were the
-same.
+Every flip-flop of the logic is a scan flip-flop (``sg13g2_sdfrbpq_1``, a few sized up to ``sg13g2_sdfrbpq_2``) in one
+of four chains, the spare flip-flops aside (see Spare cells), and the chain lengths lie within 5% of each other so that
+they fit the tester's four channels. The figures are those of run 29's final netlist (release 1.1), read by
+``scripts/check_scan_chains.py``; run 26's (release 1.0) were the same.
 
 ===== ====================== ======================== =========== ======= ===================================
 chain scan input (pin)       scan output (pin)        flip-flops  lockup  clock trees in shift order
@@ -93,6 +93,28 @@ macros, so their contents are lost after the scan test.
 
 After the scan test ``test_mode`` returns to 0 and ``rst_n`` must be held low for at least 500 ns with ``clk`` and
 ``tdm_clk`` running before any functional test or BIST run.
+
+Spare cells
+-----------
+
+Release 1.2 adds 42 clusters of spare cells, so that a later fix can be made in the metal layers alone (Musselshell-EC
+floorplan, Spare cells). Every spare has its inputs tied low and its outputs open. The 42 spare flip-flops are
+``sg13g2_dfrbp_1``, without scan, and stand in no chain. Their data, clock and reset are tied low, so they are held in
+reset with their outputs at 0 and take no part in shift or capture. The pattern generator should count the spares'
+faults as untestable.
+
+The spares are kept out of the chains for these reasons:
+
+* A flip-flop with tied inputs and an open output controls and observes nothing, so scanning it gains no coverage and
+  only lengthens the shift.
+* Stitching spares into the chains on the routed layout would add chain routes across the channels, bring the scan
+  enable to every cluster, and change the length and order of every chain.
+* A fix that takes a spare flip-flop into use connects only its data, clock and reset. A scanned spare would also have
+  to be cut out of its chain, or kept in it, in metal, and the chains rebalanced.
+
+A spare flip-flop that a fix takes into use becomes a register without scan. The chain check
+(``scripts/check_scan_chains.py``) then reports it as a flip-flop without scan, and the fix's record must give the
+coverage that is lost around it.
 
 BIST
 ----

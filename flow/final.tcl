@@ -1,4 +1,4 @@
-read_db $::env(FLOW_WORK)/5_4_eco.odb
+read_db $::env(FLOW_WORK)/$::env(FINAL_INPUT).odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 # the database keeps the technology LEF's cut resistances, for extraction here and in every later reader

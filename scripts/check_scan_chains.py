@@ -20,6 +20,7 @@ MUX = re.compile(r"sg13g2_mux2_\d+$")
 INPUT_PAD = re.compile(r"sg13g2_IOPad(In|IO)\w*$")
 OUTPUT_PAD = re.compile(r"sg13g2_IOPad\w*Out\w*$")
 BOND_PAD = re.compile(r"bondpad_\w+$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
 # register name of the first stage in ec_sync and ec_reset_sync
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\[\d+\])?$")
@@ -285,6 +286,7 @@ class Design:
         self.loads = defaultdict(list)
         cells = {cell for cell, _ in netlist.instances.values()}
         outputs = kit_outputs(cells)
+        self.outputs = outputs
         for name, (cell, pins) in netlist.instances.items():
             for pin, net in pins.items():
                 net = netlist.find(net)
@@ -446,6 +448,26 @@ def follow(design, pad, out_pads, errors, label):
         net = design.pin(name, "Q")
 
 
+# A spare flip-flop of the metal-fix clusters has every input on a tie cell and its outputs open, so it holds no
+# state that a pattern could load or observe, and it stays out of the chains. Once a fix connects it, it counts as a
+# flip-flop without scan again.
+def spare_flop(design, name):
+    if not name.startswith("spare_"):
+        return False
+    cell, pins = design.netlist.instances[name]
+    if any(pin not in pins for pin in ("D", "CLK", "RESET_B")):
+        return False
+    for pin, net in pins.items():
+        if pin in design.outputs[cell]:
+            if design.loads.get(net):
+                return False
+            continue
+        driver = design.driver.get(net)
+        if not (net in ("1'b0", "1'b1") or (driver is not None and TIE.match(design.cell(driver[0])))):
+            return False
+    return True
+
+
 def register_name(instance_name):
     return instance_name.split("$")[0]
 
@@ -487,6 +509,8 @@ def check(path, report):
             owner[flop].append(index)
     scan_flops = [n for n, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)]
     plain_flops = [n for n, (cell, _) in netlist.instances.items() if PLAIN_FLOP.match(cell)]
+    spare_flops = [n for n in plain_flops if spare_flop(design, n)]
+    plain_flops = [n for n in plain_flops if n not in spare_flops]
     lockups = {n for chain in chains.values() for n in chain["lockups"]}
     stray_latches = [n for n, (cell, _) in netlist.instances.items() if LATCH.match(cell) and n not in lockups]
     unchained = [n for n in scan_flops if n not in owner]
@@ -533,8 +557,8 @@ def check(path, report):
             errors.append("chain %d ends on the synchroniser first stage %s" % (index, chain["flops"][-1]))
 
     # report
-    print("netlist %s: %d instances, %d scan flip-flops, %d lockup latches"
-          % (path, len(netlist.instances), len(scan_flops), len(lockups)))
+    print("netlist %s: %d instances, %d scan flip-flops, %d lockup latches, %d spare flip-flops outside the chains"
+          % (path, len(netlist.instances), len(scan_flops), len(lockups), len(spare_flops)))
     print("%-6s %-10s %-12s %7s %7s %8s %8s %10s %-9s %s" % ("chain", "input", "output", "flops", "shift",
                                                            "lockups", "buffers", "inverters", "polarity",
                                                            "crossings"))

@@ -30,13 +30,17 @@ set margin_reason "trees and repair add 15 to 20% of the cell area on this kit"
 
 # cell classes, by instance name and master
 # Fill and decap cells are CORE SPACER in the kit's LEF and are left out. Synthesized cells that repair resized
-# stay in "others", so the growth of that class is their sizing.
-set classes {clock delay hold repair antenna others}
+# stay in "others", so the growth of that class is their sizing. Spare cells and their tie cells are a class of
+# their own, since their inverters and buffers would otherwise count as repair buffers and the rest as logic.
+set classes {clock delay hold repair antenna spare others}
 array set class_title {
     clock "clock buffers" delay "delay cells" hold "hold buffers" repair "repair buffers"
-    antenna "antenna diodes" others "others"
+    antenna "antenna diodes" spare "spare cells" others "others"
 }
 proc class_of {name master} {
+    if {[string match spare_* $name]} {
+        return spare
+    }
     if {[string match sg13g2_antenna* $master]} {
         return antenna
     }

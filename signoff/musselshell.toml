@@ -182,3 +182,10 @@ reason = "the interface's 10 pF board load lies above the 16 mA pads' Liberty ca
 [[goal]]
 figure = "power_mw"
 max = 12.5
+
+# release 1.2: a functional patch and spare cells on release 1.1's final database
+[frozen]
+start = "build/base/flow/6_final.odb"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["_206027_"]
+reason = "_206027_ (sg13g2_a21oi_1) formed u_dt_seq.pending_frame's next state in release 1.1 and has no load once the patched cone drives the register; the patch removes it"

@@ -4,15 +4,19 @@ set -u
 cd "$(dirname "$0")/../.."
 status=0
 
-python3 scripts/check_scan_chains.py tests/cases/scan/good.v > /dev/null || { echo "good.v: chain check FAIL"; status=1; }
-for case in broken five_chains no_lockup short sync_end unequal; do
+for case in good spare_flop; do
+    python3 scripts/check_scan_chains.py tests/cases/scan/$case.v > /dev/null || { echo "$case.v: chain check FAIL"; status=1; }
+done
+for case in broken five_chains no_lockup short sync_end unequal spare_flop_clocked; do
     if python3 scripts/check_scan_chains.py tests/cases/scan/$case.v > /dev/null; then
         echo "$case.v: chain check passed a damaged netlist"
         status=1
     fi
 done
 
-bash tests/scan_shift/run.sh tests/cases/scan/good.v > /dev/null || { echo "good.v: shift FAIL"; status=1; }
+for case in good spare_flop; do
+    bash tests/scan_shift/run.sh tests/cases/scan/$case.v > /dev/null || { echo "$case.v: shift FAIL"; status=1; }
+done
 if bash tests/scan_shift/run.sh tests/cases/scan/stuck_reset.v tests/cases/scan/good.v > /dev/null; then
     echo "stuck_reset.v: shift passed a damaged netlist"
     status=1
