@@ -92,7 +92,7 @@ proc has_load {net} {
 source $::env(FLOW_WORK)/patch_cones.tcl
 set added {}
 set removed {}
-dict for {register output} $patch_outputs {
+dict for {register cone_output} $patch_outputs {
     set flop [$block findInst $register]
     if {$flop eq "NULL"} {
         error "patch: register $register is not in the database"
@@ -135,7 +135,7 @@ dict for {register output} $patch_outputs {
         lappend added [$inst getName]
     }
     $data disconnect
-    $data connect [dict get $nets $output]
+    $data connect [dict get $nets $cone_output]
 
     # old gates without a load
     set sweeping 1
