@@ -187,5 +187,5 @@ max = 12.5
 [frozen]
 start = "build/base/flow/6_final.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["_206027_"]
-reason = "_206027_ (sg13g2_a21oi_1) formed u_dt_seq.pending_frame's next state in release 1.1 and has no load once the patched cone drives the register; the patch removes it"
+except = ["_206027_", "spare_*_flop_0"]
+reason = "_206027_ (sg13g2_a21oi_1) formed u_dt_seq.pending_frame's next state in release 1.1 and has no load once the patched cone drives the register, so the patch removes it; spare_*_flop_0 are the 42 spare flip-flops of the spare clusters, added with their clock tied low, which clock_tree counts as added flip-flops"
