@@ -266,8 +266,18 @@ proc place_spare_cluster {name x y occupied_name} {
         }
     }
 
-    # The clock trees are built by now: a spare flip-flop marked dont_touch stops clock_tree_synthesis (ODB-0370).
+    # The supply pins are connected here, since global_connect leaves a dont_touch cell alone: run 30's sign-off found
+    # all 1,932 supply pins of the spares on no net. The clock trees are built by now: a spare flip-flop marked
+    # dont_touch stops clock_tree_synthesis (ODB-0370).
+    set block [ord::get_db_block]
+    set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
     foreach inst $placed {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {[dict exists $supplies $type]} {
+                $iterm connect [dict get $supplies $type]
+            }
+        }
         $inst setDoNotTouch 1
     }
     foreach net $nets {
