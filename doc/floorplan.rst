@@ -299,14 +299,24 @@ floorplan.
 Placement and connections
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cells of a cluster are placed one by one, the widest first, each in the legal free site nearest the centre, in rows
-within 40 um of it (the window widens up to 320 um if needed). Spares may abut existing cells: on 30,001 of run 29's
-routed nets, no Metal1 enclosure of a Via1 reached outside the cell whose pin it lands on. The cells are placed FIRM, so
-that the legalisation of a patch's own cells leaves them where they are.
+The cells of a cluster are placed one by one, the widest first, each in the legal free site nearest the centre where the
+pins that it connects are open, in rows within 40 um of it (the window widens up to 320 um if needed). A pin is open
+when no kept route uses, within the cell's row, any Metal2 track over any shape of the pin, since the router keeps to
+the access points that its pin access chose. A track counts as used wherever a via on it would overlap a route shape or
+come within the Metal2 spacing of one, supply vias included, and a site under a Metal1 shape of a kept route counts as
+occupied. Without this rule the detailed router lands the via of a new pin on a kept wire and then clears the short by
+routing that neighbour again (run 30: 630 existing nets whose pins did not change were rerouted, 545 of them with a
+Metal2 wire over a new cell's pin). The gates of a patch are placed by the same rule near the middle of the pins that
+they connect, with all their signal pins open, so that their legalisation leaves them in place. Spares may abut existing
+cells: on 30,001 of run 29's routed nets, no Metal1 enclosure of a Via1 reached outside the cell whose pin it lands on.
+The cells are placed FIRM, so that the legalisation of a patch's own cells leaves them where they are.
 
-Every input of a spare is tied low through a tie cell of its own cluster, and its outputs are left open. The flip-flop's
-data, clock and reset are tied as well, so it is held in reset with its output at 0, and it stands outside the clock
-trees and the scan chains. Every spare cell and tie net is dont_touch, so that timing repair leaves them alone.
+Every input of a spare is tied low through a tie cell of its own cluster, and its outputs are left open, so their tracks
+are not checked. The inputs are tied in groups of up to eight nearby pins, each group formed round the loose pin
+farthest from the centre, and each tie cell is placed by the rule above at the middle of its group, which keeps the tie
+nets short. The flip-flop's data, clock and reset are tied as well, so it is held in reset with its output at 0, and it
+stands outside the clock trees and the scan chains. Every spare cell and tie net is dont_touch, so that timing repair
+leaves them alone.
 Instances are named ``spare_<cluster>_<kind>_<index>`` (``spare_sa03_nand2_1``), tie cells
 ``spare_<cluster>_tie_<index>`` and tie nets ``spare_<cluster>_low_<index>``.
 
@@ -314,6 +324,8 @@ A fix that uses a spare must first clear its dont_touch, since OpenROAD refuses 
 dont_touch instance (ODB-0370). The flip-flop's clock is then connected to the nearest leaf net of the register's own
 tree, and its reset to the reset net of the registers beside it.
 
-On a copy of run 29's final database with the fill removed, ``place_spares`` placed every cell within 29.1 um of its
-cluster's centre and ``check_placement`` passed. The spare report (``scripts/spare_report.tcl``) then found all 42
-clusters complete, and the farthest logic cell 257.1 um from the nearest one (in the bridge segment through R1).
+In run 32, the patch stage alone on release 1.1's final database with its frozen check, ``place_spares`` placed every cell within 42.6 um of its cluster's
+centre and ``check_placement`` passed. The spare report (``scripts/spare_report.tcl``) then found all 42 clusters
+complete, and the farthest logic cell 258.6 um from the nearest one (in the bridge segment through R1). Sign-off's
+frozen check counted 286 rerouted nets: the 241 new nets of the patch and the ties, the 39 nets whose pins the patch
+changes, the net of the removed gate and 5 nets that were moved beside a tie net.

@@ -7,6 +7,7 @@ set output 6_1_patch
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source flow/eco_procs.tcl
+source flow/spares.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -20,6 +21,7 @@ set drc_report $::env(FLOW_WORK)/${output}_drc.rpt
 
 stamp start
 remove_fillers
+route_blockages
 set placed [record_placement]
 set signatures_before [net_signatures]
 
@@ -122,7 +124,7 @@ dict for {register cone_output} $patch_outputs {
         }
     }
 
-    # gates of the new cone, at the register until they are legalised
+    # gates of the new cone, at the register until they are placed
     dict for {name cell} $patch_cells {
         lassign $cell master_name pins
         set master [[ord::get_db] findMaster $master_name]
@@ -131,7 +133,6 @@ dict for {register cone_output} $patch_outputs {
             [$inst findITerm $pin] connect [dict get $nets $net_name]
         }
         $inst setLocation {*}$near
-        $inst setPlacementStatus PLACED
         lappend added [$inst getName]
     }
     $data disconnect
@@ -197,11 +198,22 @@ for {set round 0} {$round < 20} {incr round} {
         }
     }
 }
+
+# Each new gate then takes the free site nearest that place where its pins are open, as a spare does.
+set occupied [spare_occupancy]
+foreach name $added {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set distance [place_in_free_site $inst [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}] \
+        occupied [pin_stretches $master {INPUT OUTPUT}]]
+    $inst setPlacementStatus PLACED
+    puts [format "patch: %s placed %.2f um from the middle of its pins" $name [expr {double($distance) / $dbu}]]
+}
 puts "patch: [llength $removed] cells removed: [join $removed { }]"
 stamp patched
 
 # placement of the new cells, spare cells in the free sites left, and routes of the changed nets
-source flow/spares.tcl
 place_and_route_changes $placed $signatures_before {
     place_spares
     stamp spares
