@@ -420,7 +420,7 @@ own-checks: $(FLOW_WORK)/6_final.gds
 	$(call own_check,scan_chains,python3 scripts/check_scan_chains.py $(FLOW_WORK)/6_final.v,^scan chains: PASS)
 	$(call own_check,scan_shift,bash tests/scan_shift/run.sh $(FLOW_WORK)/6_final.v,^scan shift .*: PASS)
 	$(call own_check,macro_slack,MACRO_SLACK_SIGNOFF=$(SIGNOFF_OUT) MODE=func $(OPENROAD) flow/macro_slack.tcl,^macro_slack: PASS)
-	$(call own_check,utilization,UTILIZATION_ODB=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_utilization.tcl,^check_utilization: PASS)
+	$(call own_check,utilization,FLOORPLAN_ODB=$(PATCH_BASE)/2_3_pdn.odb UTILIZATION_ODB=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_utilization.tcl,^check_utilization: PASS)
 	$(call own_check,route_layers,ROUTE_LAYERS_DESIGN=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_route_layers.tcl,^check_route_layers: PASS)
 	$(call own_check,pad_load,PAD_LOAD_DESIGN=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_pad_load.tcl,^check_pad_load: PASS)
 	$(call own_check,idle_power,bash scripts/idle_power.sh,^idle_power: PASS)

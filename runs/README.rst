@@ -39,6 +39,10 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 27    rebuild of d1813a0     +0.037   0.000    +0.079  0          0     1,014,544    r27_clock_trees.rst
 28    sign-off, no drc, lvs  +0.055   0.000    +0.059  0          0     1,014,544    r27_clock_trees.rst
 29    make signoff, whole    +0.055   0.000    +0.059  0          0     1,014,544    r29_release_1_1.rst
+30    patch, sign-off        +0.053            +0.058  0          0     1,014,544    r31_patch_release_1_2.rst
+      (stopped)
+31    patch, make signoff    +0.053   0.000    +0.058  0          0     1,014,544    r31_patch_release_1_2.rst
+32    patch stage, frozen    +0.055            +0.058  0          0     1,014,544    r31_patch_release_1_2.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Run 14's second row is its whole sign-off run, at the slow corner with sign-off's scaled wire capacitance; its hold
@@ -75,7 +79,11 @@ which changes only ``signoff/pending``, before its sign-off run), the release ru
 Run 27 rebuilds release 1.0 from a clean checkout of ``d1813a0`` as the clock report's baseline, and run 28 is the flow
 of ``d206108`` with its own clock trees and a partial sign-off run (``r27_clock_trees.rst``). Run 29 is ``make signoff
 NUM_CORES=10`` from a clean checkout of ``ae3d302``, the release run of release 1.1, with ``SIGNOFF OPEN``
-(``r29_release_1_1.rst``, with its stage times); it repeats run 28's flow exactly.
+(``r29_release_1_1.rst``, with its stage times); it repeats run 28's flow exactly. Runs 30 to 32 carry the overrun fix
+into run 29's final database as a functional patch with spare cells (``r31_patch_release_1_2.rst``): run 30's sign-off
+run was stopped after ir, run 31 is ``make signoff NUM_CORES=8`` in a clone of ``d8a9e59`` with ``SIGNOFF OPEN``, and
+run 32 is the patch stage alone with the pin access rule of ``233995b``. Their WNS and hold are the flow's at slow
+(runs 30 and 32) and sign-off's (run 31), hold at slow in shift. None of them is a release run.
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
 repair, so its slack is the unrepaired figure. In run 06 the core is 2,260.32 x 2,294.46 um and the die 3,020 um
