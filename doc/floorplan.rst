@@ -279,7 +279,7 @@ of equal width over the core. The segments of the bridge through R1 and R4 hold 
 (per-channel state registers of the canceller and the double-talk unit among them), and each gets one cluster at its
 centre. Two lines of seven columns would only just meet the 300 um bound. Ten columns put clusters beside every unit,
 leave room when the cells of a cluster have to be spread over nearby rows, and bring the spares within the 1 to 2% of
-the logic cells that the customer asked for.
+the logic cells that release 1.2 aims at.
 
 =================================== ======================= ============================================
 clusters                            centre y (um)           centre x (um)
@@ -328,4 +328,5 @@ In run 32, the patch stage alone on release 1.1's final database with its frozen
 centre and ``check_placement`` passed. The spare report (``scripts/spare_report.tcl``) then found all 42 clusters
 complete, and the farthest logic cell 258.6 um from the nearest one (in the bridge segment through R1). Sign-off's
 frozen check counted 286 rerouted nets: the 241 new nets of the patch and the ties, the 39 nets whose pins the patch
-changes, the net of the removed gate and 5 nets that were moved beside a tie net.
+changes, the net of the removed gate and 5 nets that were moved beside a tie net. Run 33, the release run of release 1.2,
+wrote the same patched database to the byte, and its spare report and frozen check gave the same figures.

@@ -15,8 +15,8 @@ Outline
 ============================== =====================================================================================
 item                           value
 ============================== =====================================================================================
-die                            3,050 x 3,050 um, with seal ring and metal and active fill (run 29)
-core                           2,320.32 x 2,313.36 um, 5.37 mm2 (run 29)
+die                            3,050 x 3,050 um, with seal ring and metal and active fill (run 33)
+core                           2,320.32 x 2,313.36 um, 5.37 mm2 (run 33)
 pads                           48, twelve on each side, 80 x 180 um pad cells of the kit's 3.3 V I/O library
 bond pads                      70 x 70 um on TopMetal2, 191 um apart along each side, 70 um from the die edge
 metal layers                   signals on Metal2 to Metal5, the supply grid on TopMetal1 and TopMetal2
@@ -101,13 +101,13 @@ Power and IR drop
 ================================================= ============= ====================================================
 figure                                            value         run and source
 ================================================= ============= ====================================================
-standard-cell power, full load, typical corner    9.117 mW      run 29, ``scripts/idle_power.sh`` on the bench's
+standard-cell power, full load, typical corner    9.119 mW      run 33, ``scripts/idle_power.sh`` on the bench's
                                                                 sustained workload
-standard-cell power, idle, typical corner         0.405 mW      run 29, every channel disabled and frames running
-idle against full load                            4.4%          run 29, limit 15%
-power at full load, sign-off                      11.961 mW     run 29, sign-off ``power`` at typical, goal 12.5 mW
-of which the clock network                        3.110 mW      run 29, sign-off ``power``'s clock figure
-static IR drop per rail                           within 3%     run 29, sign-off ``ir`` passes
+standard-cell power, idle, typical corner         0.405 mW      run 33, every channel disabled and frames running
+idle against full load                            4.4%          run 33, limit 15%
+power at full load, sign-off                      11.962 mW     run 33, sign-off ``power`` at typical, goal 12.5 mW
+of which the clock network                        3.111 mW      run 33, sign-off ``power``'s clock figure
+static IR drop per rail                           0.114%        run 33, sign-off ``ir`` passes (limit 3%)
 ================================================= ============= ====================================================
 
 The power figures cover the standard cells alone. They come from the activity of the bench's workload and idle runs on
@@ -190,19 +190,52 @@ core drops frames. A frame that arrives while turns remain is read by those turn
 channel's canceller and suppressor see every frame at most once and in order, and adaptation carries on from the frames
 that were processed. Release 1.1 could process one frame twice in this case.
 
+Spare cells
+-----------
+
+Release 1.2 holds 42 clusters of spare cells in the core, for a later fix that changes the metal layers alone. Their
+plan, places and the reach of a fix through them are in the Musselshell-EC floorplan document, section Spare cells.
+Each cluster holds these 18 cells and the 5 tie cells of their inputs:
+
+=================== ============ ============ =====================================================
+cell                per cluster  in the die   state in release 1.2
+=================== ============ ============ =====================================================
+``sg13g2_inv_1``    4            168          inputs tied low, output open
+``sg13g2_nand2_1``  3            126          inputs tied low, output open
+``sg13g2_nor2_1``   2            84           inputs tied low, output open
+``sg13g2_nand3_1``  1            42           inputs tied low, output open
+``sg13g2_a21oi_1``  1            42           inputs tied low, output open
+``sg13g2_o21ai_1``  1            42           inputs tied low, output open
+``sg13g2_a22oi_1``  1            42           inputs tied low, output open
+``sg13g2_mux2_1``   1            42           inputs tied low, output open
+``sg13g2_xor2_1``   1            42           inputs tied low, output open
+``sg13g2_xnor2_1``  1            42           inputs tied low, output open
+``sg13g2_buf_4``    1            42           input tied low, output open
+``sg13g2_dfrbp_1``  1            42           data, clock and reset tied low: held in reset, output 0
+``sg13g2_tielo``    5            210          drives up to eight spare inputs
+=================== ============ ============ =====================================================
+
+The spares are named ``spare_<cluster>_<kind>_<index>`` and their tie cells ``spare_<cluster>_tie_<index>``, with the
+clusters ``na00`` to ``na09`` and ``nb00`` to ``nb09`` in channel N, ``sa00`` to ``sa09`` and ``sb00`` to ``sb09`` in
+channel S, and ``nbr`` and ``sbr`` in the bridge. They are in both netlists and in the GDS, draw leakage only (their
+inputs never switch), and are not in the scan chains, so a pattern generator should count them as
+untestable (Musselshell-EC test note). They carry no function: the die behaves as if they were absent.
+
 Known limits
 ------------
 
-These hold for run 29, the release run of release 1.1 (release 1.0's were those of run 26).
+These hold for run 33, the release run of release 1.2 (release 1.1's were those of run 29, and release 1.0's those of
+run 26).
 
 * Timing at the slow corner (1.08 V, 125 C, 5% on-chip variation) meets 104 MHz in every mode with 0.055 ns of
   setup slack at its worst endpoint (``u_canceller.align_base[0]`` to ``u_canceller.u_aligner.samples[23]``); hold has
-  0.059 ns at its worst (``tdm_sin`` in the test modes). Output timing and port skew pass in every mode. At sign-off's
-  slow corner ``tdm_sout``, ``tdm_rout`` and ``spi_miso`` are valid 8.148, 8.001 and 7.712 ns after their clock edge
-  at the pin (release 1.0: 8.908, 8.712 and 8.088 ns), against the 12 ns above.
+  0.058 ns at its worst (``tdm_sin`` in the test modes). Output timing and port skew pass in every mode. At sign-off's
+  slow corner ``tdm_sout``, ``tdm_rout`` and ``spi_miso`` are valid 8.148, 8.002 and 7.717 ns after their clock edge
+  at the pin (release 1.1: 8.148, 8.001 and 7.712 ns; release 1.0: 8.908, 8.712 and 8.088 ns), against the 12 ns
+  above.
 * The three-state pads' board pins carry 10.25 pF (10 pF of board and 0.25 pF of the pad's own pin) against their
   Liberty tables, which end at 10 pF. Every other slew and capacitance limit is met.
 * The paths into and out of the macros keep at least 0.838 ns of setup slack at sign-off's slow corner and parasitics.
-* Idle standard-cell power is 4.4% of full load.
+* Idle standard-cell power is 4.4% of full load (0.405 of 9.119 mW), and the die takes 11.962 mW at full load.
 
-DRC found no marker and LVS found no difference in run 29's GDS.
+DRC found no marker and LVS found no difference in run 33's GDS.

@@ -15,4 +15,19 @@ if {[info exists ::env(IMAGE_ROUTED)]} {
         gui::set_display_controls "Layers/$layer" visible true
     }
 }
+# IMAGE_HIGHLIGHT: a glob of instance names drawn in the first highlight colour, for example the spare cells
+if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $::env(IMAGE_HIGHLIGHT) [$inst getName]]} {
+            gui::highlight_inst [$inst getName] 0
+            incr count
+        }
+    }
+    if {$count == 0} {
+        puts stderr "image: no instance matches $::env(IMAGE_HIGHLIGHT)"
+        exit 1
+    }
+    puts "image: $count instances highlighted"
+}
 save_image -area $area -width 800 [file normalize $::env(IMAGE_PNG)]
