@@ -5,6 +5,64 @@ A release hands Musselshell-EC, the 32-channel G.168 line echo canceller die on 
 the test house. It is one commit of the repository together with the views that ``make views`` builds from that
 commit's final database. Everything in it can be rebuilt from a clean checkout with the installed tools.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``f1f1ac0``. Its release run is run 33, ``make signoff NUM_CORES=10`` from a clean checkout of
+``f1f1ac0`` with an empty build folder, beside the locked limits, with no change to the checkout during the run
+(``runs/r33_release_1_2.rst``). It took 2 h 43 min: 58 minutes for ``make base`` (release 1.1's final database, built by
+the Makefile of ``ae3d302`` from that commit's files), 17 for the synthesis of the fixed RTL, the patch, the repair
+round, fill and the GDS, 2 for the views, 77 for the sign-off run and 11 for the project's own checks. The base database is release 1.1's to the byte:
+``6_final.odb`` and every stage database from ``5_2_route.odb`` on have the same MD5 sum as run 29's, and the GDS holds
+the same elements in another order.
+
+Release 1.2 fixes the overrun handover (design review H1 to H6): on a frame overrun a frame handed over in the cycle
+in which the waiting frame is taken, or during the turns, is read once by the remaining turns and not taken again, so
+each channel sees every frame at most once and in order (Musselshell-EC integration notes, Setup for operation). The
+fix is made as a functional ECO on release 1.1's routed database: the fan-in cone of ``u_dt_seq.pending_frame`` is
+copied from the resynthesised RTL, the one gate that it leaves without a load is removed, 42 clusters of spare cells
+are added for later fixes in metal alone (Musselshell-EC floorplan, Spare cells), and only the changed nets are
+routed. Sign-off's frozen check holds ports, placement, pins, pin order, outline and clock tree to release 1.1's. The
+constraints, the pads, the floorplan, the power grid and the clock trees are those of release 1.1.
+
+The design is not signed off in the sign-off command's terms: its verdict is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``. 28
+checks pass, lock, frozen, equiv and rtl (both against the fixed RTL), slack (setup +0.055 ns at slow, hold +0.058 ns),
+clocks, drc, lvs, power, ir, gatesim and goals among them, and the only open items are the two 'tool:' rows of release
+1.0, which the stand-in checks pass. ``signoff run signoff/musselshell.toml --release`` on the same checkout and build gave ``SIGNOFF FAIL``: 29
+passed, frozen and lock among them; failed: routing and electrical, the two 'tool:' rows, which the release holds as
+failures; record passed (16 of 16) against the row that run 33's ``--record`` had written.
+
+=============================================== ========================== ==========================
+figure                                          release 1.1 (run 29)       release 1.2 (run 33)
+=============================================== ========================== ==========================
+cells added, removed, resized, moved (frozen)                              997, 1, 0, 0
+nets rerouted (frozen)                                                     286
+power at full load, sign-off, typical           11.961 mW                  11.962 mW (goal 12.5 mW)
+standard-cell power, full load and idle         9.117 and 0.405 mW, 4.4%   9.119 and 0.405 mW, 4.4%
+setup at slow, hold                             +0.055 ns, +0.059 ns       +0.055 ns, +0.058 ns
+macro paths at slow                             0.838 ns                   0.838 ns
+utilization, start to final                     52.4% to 59.9%             52.4% to 60.5%
+cell area, wire length (sign-off)               1,159,370 um2, 4,275,200   1,169,965 um2, 4,282,737 um
+                                                um
+=============================================== ========================== ==========================
+
+The 286 rerouted nets are the 241 new nets of the patch and the spares' ties, the 39 nets whose pins the patch changes,
+the net of the removed gate, and five nets with a short jog moved beside a tie net (``_033379_``, ``_044734_``,
+``_080381_``, ``_104283_``, ``net3569``; ``runs/r31_patch_release_1_2.rst`` gives each). The overrun test
+(``tests/overrun``) passes on release 1.2's final netlist and fails on release 1.1's RTL and final netlist, as meant.
+The clock report's three misses of release 1.1 stay (spread 0.504 ns, tree buffers 3.011 mW against 3.010 mW, 13
+single-load buffers), and its own check fails on them, so ``make signoff`` ended with status 2. Every other project
+check passes, and ``make check-views`` passed on run 33's views.
+
+Open items of run 33 are the two of run 29 (``signoff/pending``), with the same figures: the three tri-state pads'
+pins at 10.25 pF against their tables' 10 pF, and the 24 bond-pad ports on TopMetal2. Tried again on release 1.2's final
+database with both rows removed, sign-off failed on those alone.
+
+The commits after ``f1f1ac0`` add run 33's record and its ``--record`` row in ``runs/signoff.csv``, these notes, the
+README, the integration notes, a sentence of the floorplan document, the reason text of the two open rows, and the
+highlight option of ``flow/image.tcl`` with the picture drawn by it; none of them is an input of a flow stage, and the
+row in ``runs/signoff.csv`` is the one that the release run compared against.
+
 Release 1.1
 -----------
 
@@ -128,15 +186,16 @@ From a clean checkout of the release commit:
 =============================== ========================================================================================
 command                         result
 =============================== ========================================================================================
-``make signoff``                every stage from synthesis to the GDS, the recorded sign-off run and the project's own
-                                checks on the final database; the views are built first
+``make signoff``                release 1.1's final database (``make base``, from the history of ``ae3d302``), the
+                                patch and every stage after it to the GDS, the recorded sign-off run and the
+                                project's own checks on the final database; the views are built first
 ``make check-views``            each view read back by another tool, and each timing model's clock-to-out of
                                 ``tdm_sout``, ``tdm_rout`` and ``spi_miso`` compared with sign-off's port timing
 ``scripts/pad_list.tcl``        the pad list regenerated from the final database, run as
                                 ``openroad -exit -no_init scripts/pad_list.tcl``
 =============================== ========================================================================================
 
-The tools are those that the README lists. Releases 1.0 and 1.1 were built with signoff 1.6d, OpenROAD 26Q2, OpenSTA 3.1.0, Yosys
+The tools are those that the README lists. Releases 1.0, 1.1 and 1.2 were built with signoff 1.6d, OpenROAD 26Q2, OpenSTA 3.1.0, Yosys
 0.69, Verilator 5.046, Icarus Verilog 13.0 and KLayout 0.30.8, with the IHP SG13G2 kit installed in ``$PDK_ROOT``.
 
 Verification

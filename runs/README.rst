@@ -43,6 +43,7 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
       (stopped)
 31    patch, make signoff    +0.053   0.000    +0.058  0          0     1,014,544    r31_patch_release_1_2.rst
 32    patch stage, frozen    +0.055            +0.058  0          0     1,014,544    r31_patch_release_1_2.rst
+33    make signoff, whole    +0.055   0.000    +0.058  0          0     1,014,544    r33_release_1_2.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Run 14's second row is its whole sign-off run, at the slow corner with sign-off's scaled wire capacitance; its hold
@@ -83,7 +84,10 @@ NUM_CORES=10`` from a clean checkout of ``ae3d302``, the release run of release 
 into run 29's final database as a functional patch with spare cells (``r31_patch_release_1_2.rst``): run 30's sign-off
 run was stopped after ir, run 31 is ``make signoff NUM_CORES=8`` in a clone of ``d8a9e59`` with ``SIGNOFF OPEN``, and
 run 32 is the patch stage alone with the pin access rule of ``233995b``. Their WNS and hold are the flow's at slow
-(runs 30 and 32) and sign-off's (run 31), hold at slow in shift. None of them is a release run.
+(runs 30 and 32) and sign-off's (run 31), hold at slow in shift. None of them is a release run. Run 33 is ``make signoff
+NUM_CORES=10`` from a clean checkout of ``f1f1ac0`` beside the locked limits, the release run of release 1.2, with
+``SIGNOFF OPEN`` (``r33_release_1_2.rst``, with its stage times): ``make base`` rebuilt run 29's final database with the
+same MD5 sum, and the patch gave run 32's database to the byte. Its hold is sign-off's at slow in shift.
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
 repair, so its slack is the unrepaired figure. In run 06 the core is 2,260.32 x 2,294.46 um and the die 3,020 um

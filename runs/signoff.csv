@@ -1,15 +1,15 @@
 name,figure,value
 musselshell,bench_frame_cycles,9898
-musselshell,cell_area_um2,1.16999e+06
+musselshell,cell_area_um2,1.16997e+06
 musselshell,core_area_um2,5.36774e+06
 musselshell,die_area_um2,9.3025e+06
 musselshell,excepted_endpoints,12236
 musselshell,exceptions,34
-musselshell,hold_slack_ns,0.057825
+musselshell,hold_slack_ns,0.058191
 musselshell,max_delays_ns,49.615
 musselshell,period_ns,9.615
-musselshell,power_mw,11.9612
-musselshell,setup_slack_ns,0.05314
+musselshell,power_mw,11.9622
+musselshell,setup_slack_ns,0.05477
 musselshell,synth_cells,115887
 musselshell,timed_endpoints,79836
-musselshell,wire_length_um,4.28618e+06
+musselshell,wire_length_um,4.28274e+06
