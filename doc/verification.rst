@@ -176,6 +176,7 @@ The run fails if no take of a waiting frame met a ``frame_start`` in the first s
 The test runs on the RTL in ``make test``, on release 1.1's RTL (``make overrun-release``, which must fail) and on a
 final netlist (``make overrun-gate``, with the kit's cell models and 1 ns on every register output). On release 1.1's
 RTL and on its final netlist it prints ``FAIL: frame 15 processed twice on channel 4, frame 14 skipped`` and ten more
-such lines. ``tests/overrun/mutants.sh`` applies five mutants to the sequencer's condition for keeping a frame, and the
+such lines. On release 1.2's final netlist, from its release run (run 33), it passes: 9 trials, 87 turns, 29 takes,
+9 of them of a waiting frame. ``tests/overrun/mutants.sh`` applies five mutants to the sequencer's condition for keeping a frame, and the
 test must fail each of them. The test covers three channels, mu-law and the chip's default lanes only, and does not
 check Sout and Rout at the pins.
