@@ -358,13 +358,52 @@ overrun-base: $(PATCH_BASE)/6_final.gds
 	fi; \
 	echo "overrun-base: release $(RELEASE_BASE)'s final netlist fails as expected"
 
+# the compressor against the G.711 reference encoder on every input of both laws: on the RTL, on release 1.2's RTL
+# (which must fail on mu-law alone) and on a final netlist
+.PHONY: law-compress law-compress-mutants law-compress-release law-compress-gate law-compress-base
+LAW_RELEASE = f1f1ac0
+LAW_NETLIST ?= $(FLOW_WORK)/6_final.v
+
+law-compress:
+	bash tests/law_compress/run.sh rtl
+
+law-compress-mutants:
+	bash tests/law_compress/mutants.sh
+
+law-compress-release:
+	mkdir -p $(STAGE_LOG)
+	bash tests/law_compress/run.sh rtl-release $(LAW_RELEASE) > $(STAGE_LOG)/law_compress_release.log 2>&1; \
+	status=$$?; grep "^FAIL\|^A-law\|^law compression" $(STAGE_LOG)/law_compress_release.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL: mu-law [0-9]* of 65536 inputs differ" $(STAGE_LOG)/law_compress_release.log \
+			|| ! grep -q "^A-law: 65536 inputs, none differ" $(STAGE_LOG)/law_compress_release.log; then \
+		echo "law-compress-release: release $(LAW_RELEASE) did not fail on mu-law alone"; exit 1; \
+	fi; \
+	echo "law-compress-release: release $(LAW_RELEASE) fails as expected"
+
+law-compress-gate:
+	bash tests/law_compress/run.sh gate $(LAW_NETLIST)
+
+# the base's final netlist, which must fail on mu-law alone and match the old rule exactly
+law-compress-base: $(PATCH_BASE)/6_final.gds
+	mkdir -p $(STAGE_LOG)
+	bash tests/law_compress/run.sh gate $(PATCH_BASE)/6_final.v > $(STAGE_LOG)/law_compress_base.log 2>&1; \
+	status=$$?; grep "^FAIL\|^A-law\|^law compression" $(STAGE_LOG)/law_compress_base.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^FAIL: mu-law [0-9]* of 65536 inputs differ" $(STAGE_LOG)/law_compress_base.log \
+			|| ! grep -q "^A-law: 65536 inputs, none differ" $(STAGE_LOG)/law_compress_base.log; then \
+		echo "law-compress-base: the base's final netlist did not fail on mu-law alone"; exit 1; \
+	fi
+	bash tests/law_compress/run.sh gate $(PATCH_BASE)/6_final.v +old_rule > $(STAGE_LOG)/law_compress_base_old.log 2>&1 \
+		|| { tail -n 3 $(STAGE_LOG)/law_compress_base_old.log; \
+		echo "law-compress-base: the base's final netlist differs from the old rule too"; exit 1; }
+	@echo "law-compress-base: the base's final netlist fails as expected and follows the old rule"
+
 # clock gate activity in the power workload, outside the tests since its bench takes about two minutes to build
 gate-activity:
 	bash scripts/gate_activity.sh
 
-test: unit overrun overrun-mutants bist-fault long xprop scan-selftest density-selftest route-layers-selftest \
-    utilization-selftest macro-slack-selftest pad-load-selftest clock-report-selftest gate-activity-selftest \
-    spare-report-selftest
+test: unit overrun overrun-mutants law-compress law-compress-mutants law-compress-release bist-fault long xprop \
+    scan-selftest density-selftest route-layers-selftest utilization-selftest macro-slack-selftest pad-load-selftest \
+    clock-report-selftest gate-activity-selftest spare-report-selftest
 
 # continuous integration: sign-off of the sources and bench, the flow to global placement, and the project tests
 ci-signoff:

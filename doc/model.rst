@@ -11,8 +11,8 @@ Organisation
 ====================== ==========================================================================================
 file                   contents
 ====================== ==========================================================================================
-``g711.py``            G.711 expansion and compression of both laws (the classic 16-bit reference code), silence
-                       codes, and a check against decoded values of the G.711 tables
+``g711.py``            G.711 expansion and compression of both laws, silence codes, and a check against decoded
+                       values of the G.711 tables and the specification's worked mu-law compressions
 ``fb_tables.py``       the filterbank table ``A[k][m]``, ``FB_SYN_SHIFT``, the analysis and synthesis steps, the
                        round-trip fidelity figures, and the generator of ``rtl/ec_fb_coef.v``
 ``ecmodel.py``         the device: register file with reset values, frame counter, sequencer sweep and turns,
@@ -40,7 +40,8 @@ command                                                         result
 =============================================================== =============================================================
 ``python3 model/fb_tables.py --write``                          prints the round-trip figures and writes ``rtl/ec_fb_coef.v``
 ``python3 model/fb_tables.py --check``                          fails when ``rtl/ec_fb_coef.v`` differs from the table
-``python3 model/g711.py``                                       checks both laws (ten reference values, 512 round trips)
+``python3 model/g711.py``                                       checks both laws (ten reference values, seven worked
+                                                                compressions, 512 round trips)
 ``python3 model/make_cases.py [NAME ...]``                      writes the cases (all of them by default, in 2 s)
 ``python3 model/ecmodel.py $(dirname tests/cases/*/rin.hex)``   recomputes every case and fails on any differing code
 ``python3 model/convergence.py``                                10 s convergence run on one channel (about 12 s)
@@ -115,11 +116,11 @@ covers the 0.5 s that ends at the given time.
 time (s)   Sin (dBm0) ERLE (dB)  Sin/Sout (dB)
 ========== ========== ========== ===============
 0.5        -26.7      5.1        -0.2
-1.0        -26.1      11.2       9.2
-2.0        -22.7      16.9       22.7
-3.0        -25.2      19.7       27.9
-5.0        -23.5      20.9       29.1
-10.0       -25.8      22.3       30.2
+1.0        -26.1      11.2       9.3
+2.0        -22.7      16.9       23.8
+3.0        -25.2      19.7       28.2
+5.0        -23.5      20.9       29.4
+10.0       -25.8      22.3       30.6
 ========== ========== ========== ===============
 
 The canceller reaches 20 dB of ERLE after about 4.5 s of speech at the reset value of ``MU`` (0.25). With a truncated coefficient update in place of the rounded one, the same

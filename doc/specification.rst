@@ -91,9 +91,48 @@ Sample arithmetic
 All samples are 16-bit two's complement integers. ``sat16`` clamps to -32768..32767, ``>>>`` is an arithmetic shift to
 the right (floor), and ``/`` on integers truncates toward zero.
 
-Law conversion follows ITU-T G.711 with the usual 16-bit scaling. Expansion gives mu-law values in -32124..32124 and A-law
-values in -32256..32256. Compression takes the 16-bit value, as in the G.711 reference encoder. The silence codes are 0xFF
-(mu-law, 0) and 0xD5 (A-law, +8). Each channel's law is a register bit.
+Law conversion
+~~~~~~~~~~~~~~
+
+Law conversion follows ITU-T G.711 with the usual 16-bit scaling (mu-law values times 4, A-law values times 8).
+Expansion gives mu-law values in -32124..32124 and A-law values in -32256..32256. The silence codes are 0xFF (mu-law, 0)
+and 0xD5 (A-law, +8). Each channel's law is a register bit.
+
+Compression takes the 16-bit value ``x`` and follows the G.711 reference encoder. A negative value enters as its one's
+complement ``~x``, which is ``-x - 1``, so -1 is coded as the negative zero. For mu-law:
+
+1. The magnitude is ``m = x >>> 2`` for ``x >= 0`` and ``m = ~x >>> 2`` for ``x < 0``.
+2. The biased magnitude is ``b = m + 33``, limited to 0x1FFF.
+3. The segment ``s`` (0 to 7) is the one with ``32 * 2^s <= b < 64 * 2^s``, and the mantissa is
+   ``q = (b >> (s + 1)) & 15``.
+4. The code is the sign bit, 1 for ``x >= 0``, followed by ``s`` and ``q`` with all seven bits inverted:
+   ``{x >= 0, ~s[2:0], ~q[3:0]}``.
+
+Note that for a negative ``x`` the magnitude is ``-(x >>> 2) - 1``, one less than the negation of the shifted value.
+For -7291 the negation would give ``m = 1823``, ``b = 1856`` and the code 0x22 in place of 0x23.
+
+For A-law the magnitude is ``m = x >>> 3`` for ``x >= 0`` and ``m = ~x >>> 3`` for ``x < 0`` (0 to 4095), with no
+bias. The segment is 0 for ``m < 32`` and otherwise the ``s`` with ``16 * 2^s <= m < 32 * 2^s``. The mantissa is
+``q = (m >> max(s, 1)) & 15``, and the code is ``{x >= 0, s[2:0], q[3:0]}`` XOR 0x55.
+
+The following mu-law values are worked by these steps.
+
+======= ===================== ======== ====== === === =========== ======
+``x``   ``m``                 ``m+33`` ``b``  s   q   code bits   code
+======= ===================== ======== ====== === === =========== ======
+-32768  32767 >> 2 = 8191     8224     8191   7   15  0 000 0000  0x00
+-7291   7290 >> 2 = 1822      1855     1855   5   12  0 010 0011  0x23
+-5      4 >> 2 = 1            34       34     0   1   0 111 1110  0x7E
+-1      0 >> 2 = 0            33       33     0   0   0 111 1111  0x7F
+0       0 >> 2 = 0            33       33     0   0   1 111 1111  0xFF
+1000    1000 >> 2 = 250       283      283    3   1   1 100 1110  0xCE
+32767   32767 >> 2 = 8191     8224     8191   7   15  1 000 0000  0x80
+======= ===================== ======== ====== === === =========== ======
+
+For -7291, ``~x`` is 7290 and ``m`` is 1822. ``b = 1855`` lies in 1024..2047, so ``s = 5``, and
+``q = (1855 >> 6) & 15 = 28 & 15 = 12``. The code is the sign 0, ``~101 = 010`` and ``~1100 = 0011``, which is 0x23.
+For 1000, ``b = 283`` lies in 256..511, so ``s = 3`` and ``q = (283 >> 4) & 15 = 17 & 15 = 1``. Both ends of the range
+reach the limit, so ``s = 7`` and ``q = (8191 >> 8) & 15 = 15``, and only the sign sets them apart.
 
 Canceller
 ~~~~~~~~~

@@ -180,3 +180,54 @@ such lines. On release 1.2's final netlist, from its release run (run 33), it pa
 9 of them of a waiting frame. ``tests/overrun/mutants.sh`` applies five mutants to the sequencer's condition for keeping a frame, and the
 test must fail each of them. The test covers three channels, mu-law and the chip's default lanes only, and does not
 check Sout and Rout at the pins.
+
+Law compression
+---------------
+
+``tests/law_compress`` compares the compressor with the compression rule of the specification on all 65,536 inputs in
+both laws, and checks the seven worked mu-law values of that section. The bench writes the rule out in functions of
+its own. On the RTL it drives ``ec_law_compress`` alone under Icarus. On a netlist it holds the whole chip with its
+clocks stopped, forces the outputs of the registers that feed the compressor in ``u_dt_seq`` and reads the D pins of
+the eight ``u_dt_seq.sout_code`` flip-flops, so no clock edge is needed. The forced registers are
+``u_suppressor.out_sample[15:2]``, ``u_suppressor.out_channel``, ``u_suppressor.out_valid`` (held at 1), every bit of
+``u_dt_seq.law_q`` (the law under test) and ``u_dt_seq.state``, which steps through every state but SWEEP while the
+channel steps through all 32. ``tests/law_compress/prepare.py`` finds these instances and their nets in the netlist,
+and fails when a bit is missing or found twice. With ``+old_rule`` the bench compares with the rule of release 1.2, in
+which a negative mu-law value took the negation of ``x >>> 2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - design
+     - command
+     - result
+   * - RTL of the working tree
+     - ``make law-compress``
+     - passes, build 0 s, run 1 s
+   * - release 1.2's RTL (``f1f1ac0``)
+     - ``make law-compress-release``
+     - fails as meant, on mu-law only
+   * - release 1.2's final netlist
+     - ``make law-compress-base PATCH_BASE=...``
+     - fails as meant, on mu-law only, and passes with ``+old_rule``, each run 5 to 6 s to build and 18 to 20 s to
+       simulate
+   * - synthesised netlist of the fixed RTL (``build/flow/1_synth.v``)
+     - ``make law-compress-gate LAW_NETLIST=...``
+     - passes, build 6 s, run 18 s, and fails with ``+old_rule``
+   * - five mutants of the mu-law magnitude, bias and limit
+     - ``make law-compress-mutants``
+     - all five caught, 6 s
+
+On release 1.2's RTL and on its final netlist the test prints the same lines::
+
+    FAIL: mu-law worked value -7291 gives 0x22 against 0x23
+    FAIL: mu-law worked value -1 gives 0x7e against 0x7f
+    FAIL: mu-law 508 of 65536 inputs differ, first -31612 gives 0x00 against 0x01
+    A-law: 65536 inputs, none differ
+
+That the netlist matches the rule of release 1.2 on every input of both laws shows that the harness reads the
+compressor and not some other logic. The mutants are the old negation, no magnitude at all, a bias of 32 or 34 and a
+limit of 4095. A limit anywhere from 7903 to 8191 gives the same codes, because every biased magnitude from 7936 up
+lands on segment 7 and mantissa 15, so such a mutant cannot be caught and none is drawn. The test has not yet run on a
+final netlist of the fixed RTL.

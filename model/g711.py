@@ -10,7 +10,7 @@ SILENCE = {MU_LAW: 0xFF, A_LAW: 0xD5}
 A_SEGMENT_END = (0x1F, 0x3F, 0x7F, 0xFF, 0x1FF, 0x3FF, 0x7FF, 0xFFF)
 MU_SEGMENT_END = (0x3F, 0x7F, 0xFF, 0x1FF, 0x3FF, 0x7FF, 0xFFF, 0x1FFF)
 MU_BIAS = 0x84
-MU_CLIP = 8159
+MU_LIMIT = 0x1FFF
 
 # decoded values of G.711 (1988) Tables 1a and 2a, in 16-bit scaling (A-law x 8, mu-law x 4)
 ITU_REFERENCE = {
@@ -24,6 +24,17 @@ ITU_REFERENCE = {
     (A_LAW, 0xC5): 264,
     (A_LAW, 0xAA): 32256,
     (A_LAW, 0x2A): -32256,
+}
+
+# mu-law codes worked by hand in the specification's law conversion section
+WORKED_COMPRESSION = {
+    -32768: 0x00,
+    -7291: 0x23,
+    -5: 0x7E,
+    -1: 0x7F,
+    0: 0xFF,
+    1000: 0xCE,
+    32767: 0x80,
 }
 
 
@@ -66,17 +77,16 @@ def alaw_compress(sample):
 
 
 def ulaw_compress(sample):
-    sample >>= 2
+    # a negative value takes the one's complement, as in the reference encoder, not the negation
     if sample < 0:
-        sample = -sample
+        magnitude = ~sample >> 2
         mask = 0x7F
     else:
+        magnitude = sample >> 2
         mask = 0xFF
-    sample = min(sample, MU_CLIP) + (MU_BIAS >> 2)
-    seg = segment(sample, MU_SEGMENT_END)
-    if seg >= 8:
-        return 0x7F ^ mask
-    return ((seg << 4) | ((sample >> (seg + 1)) & 0x0F)) ^ mask
+    magnitude = min(magnitude + (MU_BIAS >> 2), MU_LIMIT)
+    seg = segment(magnitude, MU_SEGMENT_END)
+    return ((seg << 4) | ((magnitude >> (seg + 1)) & 0x0F)) ^ mask
 
 
 EXPAND = {
@@ -105,6 +115,10 @@ def check(reference=ITU_REFERENCE):
         if int(expand(code, law)) != value:
             errors.append(f"law {law} code {code:02x} expands to {int(expand(code, law))}, reference {value}")
 
+    for sample, code in WORKED_COMPRESSION.items():
+        if int(compress(sample, MU_LAW)) != code:
+            errors.append(f"mu-law {sample} compresses to {int(compress(sample, MU_LAW)):02x}, worked value {code:02x}")
+
     for law in (MU_LAW, A_LAW):
         for code in range(256):
             back = int(compress(expand(code, law), law))
@@ -126,7 +140,8 @@ def main():
     if errors:
         print(f"FAIL g711, {len(errors)} errors")
         sys.exit(1)
-    print(f"PASS g711, {len(ITU_REFERENCE)} reference values, 512 codes round trip")
+    print(f"PASS g711, {len(ITU_REFERENCE)} reference values, {len(WORKED_COMPRESSION)} worked compressions, "
+          "512 codes round trip")
 
 
 if __name__ == "__main__":

@@ -41,7 +41,7 @@ module ec_law_compress (
     // mu-law on the 14-bit value with the bias of 33
     wire [13:0] ulaw_scaled = linear[15:2];
     wire        ulaw_negative = ulaw_scaled[13];
-    wire [13:0] ulaw_magnitude = ulaw_negative ? 14'd0 - ulaw_scaled : ulaw_scaled;
+    wire [13:0] ulaw_magnitude = ulaw_negative ? ~ulaw_scaled : ulaw_scaled;
     wire [12:0] ulaw_clipped = (ulaw_magnitude > 14'd8159) ? 13'd8159 : ulaw_magnitude[12:0];
     wire [13:0] ulaw_biased = {1'b0, ulaw_clipped} + 14'd33;
     reg  [6:0]  ulaw_bits;

@@ -152,9 +152,7 @@ module ec_dt_seq_tb;
         end
     endtask
 
-    // g.711 compression as the reference model does it
-    // The model shifts a negative mu-law value before it takes the magnitude, where the ITU-T reference encoder takes
-    // the one's complement first. 508 of the 65,536 inputs give a code one step apart (-7291 gives 0x22, not 0x23).
+    // g.711 compression
     function automatic [7:0] compress(input reg a_law, input reg [15:0] linear);
         integer value;
         integer magnitude;
@@ -177,7 +175,7 @@ module ec_dt_seq_tb;
                     code = code | 8'h80;
                 compress = code ^ 8'h55;
             end else begin
-                magnitude = ((value < 0) ? -(value >>> 2) : (value >>> 2)) + 33;
+                magnitude = ((value < 0) ? ((-value - 1) >>> 2) : (value >>> 2)) + 33;
                 if (magnitude > 8191)
                     magnitude = 8191;
                 segment = 1;

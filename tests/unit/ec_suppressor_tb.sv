@@ -165,7 +165,7 @@ module ec_suppressor_tb;
         ends = '{'h3f, 'h7f, 'hff, 'h1ff, 'h3ff, 'h7ff, 'hfff, 'h1fff};
         value = linear >>> 2;
         if (value < 0) begin
-            value = -value;
+            value = -value - 1;
             mask = 'h7f;
         end else begin
             mask = 'hff;
