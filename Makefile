@@ -115,14 +115,17 @@ $(eval $(call content_stamp,5_4_eco,flow/eco.tcl flow/eco_procs.tcl flow/keep_wi
 $(FLOW_WORK)/5_4_eco.odb: $(FLOW_WORK)/5_3_eco.odb $(STAMPS)/5_4_eco.sha
 	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/5_4_eco.log
 
-# release 1.2: a functional patch on release 1.1's final database
-# The base is built by release 1.1's own Makefile from its commit, in a clean environment, with the thread count of
-# its release run, so that it is that database exactly.
-RELEASE_BASE = ae3d302
+# release 1.3: a metal-only patch on release 1.2's final database
+# The base is built by release 1.2's own Makefile from a clone at its commit, in a clean environment, with the thread
+# count of its release run, so that it is that database exactly. Release 1.2's Makefile builds release 1.1 in turn, by
+# git archive, which needs the clone's history. The database and netlist must have release 1.2's MD5 sums (run 33).
+RELEASE_BASE = f1f1ac0
 BASE_CORES = 10
 BASE_WORK = build/base
 export PATCH_BASE = $(abspath $(BASE_WORK)/flow)
-PATCH_REGISTERS = u_dt_seq.pending_frame$$_DFFE_PN0P_
+# release 1.1, which release 1.2's build makes inside its clone
+RELEASE_1_1 = ae3d302
+RELEASE_1_1_FLOW = $(BASE_WORK)/src/build/base/flow
 
 .PHONY: base patch
 
@@ -130,26 +133,27 @@ base: $(PATCH_BASE)/6_final.gds
 
 $(PATCH_BASE)/6_final.gds:
 	rm -rf $(BASE_WORK)/src
-	mkdir -p $(BASE_WORK)/src
-	git archive $(RELEASE_BASE) | tar -x -C $(BASE_WORK)/src
+	mkdir -p $(BASE_WORK)
+	git clone --quiet --no-checkout . $(BASE_WORK)/src
+	git -C $(BASE_WORK)/src checkout --quiet $(RELEASE_BASE)
 	cd $(BASE_WORK)/src && env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" PDK_ROOT="$$PDK_ROOT" \
 		FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$$PYTHON_EXE" \
 		$(MAKE) final FLOW_WORK=$(PATCH_BASE) NUM_CORES=$(BASE_CORES)
+	cd $(PATCH_BASE) && md5sum -c $(CURDIR)/flow/release_1_2.md5
 
 patch: $(FLOW_WORK)/6_2_eco.odb
 
-$(eval $(call content_stamp,6_1_patch,flow/patch.tcl flow/patch_cone.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/spares.tcl \
+$(eval $(call content_stamp,6_1_patch,flow/law_patch.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/spares.tcl \
 	flow/scenes.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
 $(FLOW_WORK)/6_1_patch.odb: $(PATCH_BASE)/6_final.gds $(FLOW_WORK)/1_synth.odb $(STAMPS)/5_2_settings.txt \
 		$(STAMPS)/6_1_patch.sha
-	PATCH_REGISTERS='$(PATCH_REGISTERS)' $(OPENROAD) flow/patch_cone.tcl 2>&1 | tee $(STAGE_LOG)/6_1_patch_cone.log
-	$(OPENROAD) flow/patch.tcl 2>&1 | tee $(STAGE_LOG)/6_1_patch.log
+	$(OPENROAD) flow/law_patch.tcl 2>&1 | tee $(STAGE_LOG)/6_1_patch.log
 
-# a repair round on the patched database, copied unchanged when it meets every limit
+# the patched database, copied unchanged when it meets every limit; a metal-only release may not repair with cells
 $(eval $(call content_stamp,6_2_eco,flow/eco.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/clock_cells.tcl flow/scenes.tcl \
 	flow/rebuffer_chains.tcl $(wildcard constraints/*.sdc) $(STAMPS)/5_2_settings.txt))
 $(FLOW_WORK)/6_2_eco.odb: $(FLOW_WORK)/6_1_patch.odb $(STAMPS)/6_2_eco.sha
-	ECO_INPUT=6_1_patch ECO_OUTPUT=6_2_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/6_2_eco.log
+	ECO_INPUT=6_1_patch ECO_OUTPUT=6_2_eco ECO_CELLS_FIXED=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_LOG)/6_2_eco.log
 
 # fill cells, final views and the GDS with its seal ring
 final: $(FLOW_WORK)/6_final.gds
@@ -336,13 +340,13 @@ overrun-mutants:
 
 overrun-release:
 	mkdir -p $(STAGE_LOG)
-	bash tests/overrun/run.sh rtl-release $(RELEASE_BASE) > $(STAGE_LOG)/overrun_release.log 2>&1; \
+	bash tests/overrun/run.sh rtl-release $(RELEASE_1_1) > $(STAGE_LOG)/overrun_release.log 2>&1; \
 	status=$$?; grep "^FAIL\|^overrun handover" $(STAGE_LOG)/overrun_release.log; \
 	if [ $$status -eq 0 ] || ! grep -q "^FAIL: frame .* processed twice on channel .*, frame .* skipped" \
 			$(STAGE_LOG)/overrun_release.log; then \
-		echo "overrun-release: release $(RELEASE_BASE) did not fail with a repeated frame"; exit 1; \
+		echo "overrun-release: release $(RELEASE_1_1) did not fail with a repeated frame"; exit 1; \
 	fi; \
-	echo "overrun-release: release $(RELEASE_BASE) fails as expected"
+	echo "overrun-release: release $(RELEASE_1_1) fails as expected"
 
 overrun-gate:
 	bash tests/overrun/run.sh gate $(OVERRUN_NETLIST)
@@ -350,18 +354,18 @@ overrun-gate:
 # release 1.1's final netlist, which must fail
 overrun-base: $(PATCH_BASE)/6_final.gds
 	mkdir -p $(STAGE_LOG)
-	bash tests/overrun/run.sh gate $(PATCH_BASE)/6_final.v > $(STAGE_LOG)/overrun_base.log 2>&1; \
+	bash tests/overrun/run.sh gate $(RELEASE_1_1_FLOW)/6_final.v > $(STAGE_LOG)/overrun_base.log 2>&1; \
 	status=$$?; grep "^FAIL\|^overrun" $(STAGE_LOG)/overrun_base.log; \
 	if [ $$status -eq 0 ] || ! grep -q "^FAIL: frame .* processed twice on channel .*, frame .* skipped" \
 			$(STAGE_LOG)/overrun_base.log; then \
-		echo "overrun-base: release $(RELEASE_BASE)'s final netlist did not fail with a repeated frame"; exit 1; \
+		echo "overrun-base: release $(RELEASE_1_1)'s final netlist did not fail with a repeated frame"; exit 1; \
 	fi; \
-	echo "overrun-base: release $(RELEASE_BASE)'s final netlist fails as expected"
+	echo "overrun-base: release $(RELEASE_1_1)'s final netlist fails as expected"
 
 # the compressor against the G.711 reference encoder on every input of both laws: on the RTL, on release 1.2's RTL
 # (which must fail on mu-law alone) and on a final netlist
 .PHONY: law-compress law-compress-mutants law-compress-release law-compress-gate law-compress-base
-LAW_RELEASE = f1f1ac0
+LAW_RELEASE = $(RELEASE_BASE)
 LAW_NETLIST ?= $(FLOW_WORK)/6_final.v
 
 law-compress:
@@ -459,12 +463,14 @@ own-checks: $(FLOW_WORK)/6_final.gds
 	$(call own_check,scan_chains,python3 scripts/check_scan_chains.py $(FLOW_WORK)/6_final.v,^scan chains: PASS)
 	$(call own_check,scan_shift,bash tests/scan_shift/run.sh $(FLOW_WORK)/6_final.v,^scan shift .*: PASS)
 	$(call own_check,macro_slack,MACRO_SLACK_SIGNOFF=$(SIGNOFF_OUT) MODE=func $(OPENROAD) flow/macro_slack.tcl,^macro_slack: PASS)
-	$(call own_check,utilization,FLOORPLAN_ODB=$(PATCH_BASE)/2_3_pdn.odb UTILIZATION_ODB=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_utilization.tcl,^check_utilization: PASS)
+	$(call own_check,utilization,FLOORPLAN_ODB=$(RELEASE_1_1_FLOW)/2_3_pdn.odb UTILIZATION_ODB=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_utilization.tcl,^check_utilization: PASS)
 	$(call own_check,route_layers,ROUTE_LAYERS_DESIGN=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_route_layers.tcl,^check_route_layers: PASS)
 	$(call own_check,pad_load,PAD_LOAD_DESIGN=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/check_pad_load.tcl,^check_pad_load: PASS)
 	$(call own_check,idle_power,bash scripts/idle_power.sh,^idle_power: PASS)
 	$(call own_check,current_density,python3 scripts/current_density.py $(SIGNOFF_OUT),^current_density: PASS)
 	$(call own_check,spares,SPARE_REPORT_ODB=$(FLOW_WORK)/6_final.odb $(OPENROAD) scripts/spare_report.tcl,^spare_report: PASS)
+	$(call own_check,law_compress_gate,bash tests/law_compress/run.sh gate $(FLOW_WORK)/6_final.v,^law compression on the netlist .*: PASS)
+	$(call own_check,law_compress_base,$(MAKE) --no-print-directory law-compress-base,^law-compress-base: the base's final netlist fails as expected)
 	$(call own_check,overrun_gate,bash tests/overrun/run.sh gate $(FLOW_WORK)/6_final.v,^overrun on the netlist .*: PASS)
 	$(call own_check,overrun_base,$(MAKE) --no-print-directory overrun-base,^overrun-base: .* fails as expected)
 	$(call own_check,overrun_release,$(MAKE) --no-print-directory overrun-release,^overrun-release: .* fails as expected)

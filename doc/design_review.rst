@@ -9,7 +9,10 @@ and to the SRAM clock branches that followed run 21 (macro read paths at 0.300 n
 from the review of the clock trees of release 1.1, which replace the delay-cell balance of T1, T2, T5 and T6 by the
 construction in the clocking document. G1 to G4 come from the review of six narrower clock gates that the gate activity
 measurement proposed, which are not yet built. H1 to H6 come from the review of the overrun handover fix of release
-1.2, made before the fix was built, and H7 to H9 from the review of its spare cells. A test or run that does not exist yet is marked as planned.
+1.2, made before the fix was built, and H7 to H9 from the review of its spare cells. L1 to L10 come from the review of the metal-only patch of release 1.3
+(mu-law compression), made by a reviewer given only the patch plan and the specification, after the trial patch of
+run 34 on release 1.2's final database and before the release build. A test or run that does not exist yet is marked
+as planned.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +331,80 @@ measurement proposed, which are not yet built. H1 to H6 come from the review of 
      - None: the spare report then fails, and a fix in the bridge takes its cells from the channel clusters at the
        longer reach of a ``sg13g2_buf_4``.
      - the spare report (planned for a later fix)
+   * - L1
+     - The patch adds loads to the compressor path: the sign, ``s[0]`` and ``s[1]`` feed two spare gates about 35 um
+       away, the sign's buffered copies gain a load each, and each reused one's complement net gains a pin. The path
+       from ``u_suppressor.out_sample`` through the bridge to ``u_dt_seq.sout_code`` held +0.164 ns at slow in release
+       1.2 (flow extraction), and a loss of 0.15 to 0.3 ns was estimated.
+     - serious
+     - The moved pins take the one's complement nets, which skip the borrow chain that formed the old worst path. The
+       spares take the inverted sign and the inverted ``s[0]``, so that no driver passes the fanout of 8. The patched
+       database is timed before the release build, and no cell may be added to repair it.
+     - run 34: compressor paths +0.164 ns before and +0.584 ns after at slow, design worst +0.055 ns unchanged; the
+       sign-off figures of the release run
+   * - L2
+     - The borrow chain still reaches the pins that the patch leaves in place (for example A1 of the bit 9 gate, whose
+       output no longer depends on it), and static timing still times it.
+     - minor
+     - None: the figures of L1 include these paths, and no timing exception is added for them.
+     - run 34 (the compressor path report)
+   * - L3
+     - Each reused gate has two inputs on one net (A2 and B1 of an ``a21oi``, ``o21ai`` or ``a21o``, both inputs of
+       the bit 13 ``nand2``). When both switch together the series transistors switch at once, which is slower than
+       the library's single-input arc.
+     - minor
+     - None in the layout. The compressor paths keep about 0.58 ns of slack at slow, well above such an effect.
+     - not run (no circuit simulation of the tied inputs was made)
+   * - L4
+     - A rerouted net could break the antenna rule, and no diode may be added in a metal-only change.
+     - moderate
+     - The changed nets are local (the spare cluster stands 35 um from the gates). The patch stage stops on any
+       antenna violation instead of repairing it.
+     - run 34 (``check_antennas``: 0 nets, 0 pins), sign-off ``antenna`` on the release run
+   * - L5
+     - A rerouted net that used Metal5 in release 1.2, or a new route on Metal5, would change a mask that the release
+       keeps.
+     - moderate
+     - The incremental global route gives Metal5 no capacity (adjustment 0.99), so the changed nets are guided on
+       Metal2 to Metal4. The router's own layer range cannot be lowered, since it refuses the kept guides on Metal5
+       (DRT-0155).
+     - sign-off ``frozen`` with the layers Metal5, Via4 and the top metals and vias
+   * - L6
+     - Gates that lose their last load, inputs left floating, and constant outputs. Taking the old bit 13 gate's
+       output as a constant 1 would leave a gate with a constant output.
+     - moderate
+     - Three gates lose their last load (the bit 11 and bit 12 borrow gates and the bit 13 gate). They stay in place
+       with every input driven and their outputs open, as a spare's are. The limit flag gate takes its other input on
+       both pins, so no output is constant. Every moved pin lands on a driven net.
+     - sign-off ``structure`` and ``equiv`` on the release run, run 34's patch log
+   * - L7
+     - The borrow chain now reaches only pins that no longer change an output, so its stuck-at faults cannot be
+       detected by any scan pattern, and it still switches.
+     - minor
+     - None: the gates cost no function, and their switching is in the power figure.
+     - the power figure of the release run; fault coverage was not measured
+   * - L8
+     - The spares and their tie nets are dont_touch, and a used spare or a tie net that lost loads must be told from a
+       damaged cluster.
+     - moderate
+     - The patch lifts dont_touch on the used cluster for the edit and sets it again once the nets are routed. The
+       spare report counts a spare with every input driven off its tie cells and a loaded output as used, and any
+       cell between free and used as a fault.
+     - ``tests/spares/selftest.sh`` (a used spare, a used output on a tied spare), the spare report on the final
+       database
+   * - L9
+     - A second metal-only fix needs cells within reach. Cluster na03 is no longer complete, so the logic cells that
+       relied on it measure to the next cluster.
+     - moderate
+     - None in this patch. The farthest logic cell from a complete cluster rises from 258.55 um to 298.82 um, within
+       the 300 um bound. Cluster na03 keeps 16 of its 18 spares, and 41 complete clusters remain.
+     - the spare report on run 34's patched database and on the release run
+   * - L10
+     - The plan's statement of the encoder ("sign bit set and the 8-bit code inverted") would flip bit 7 on every
+       input, the bit 7 gate relies on its A2 input being 1 whenever the one's complement bit is 1, and the nand4 that
+       used bit 1 of the biased magnitude needs the reasoning for both signs.
+     - moderate
+     - The specification states the rule with the sign bit set for non-negative values and only the seven low bits
+       inverted. A2 of the bit 7 gate is ``nand2(o[7], ~n[7])``, which is 1 whenever ``n[7]`` is 1. Pins B and C of the
+       nand4 give ``(s[0] ^ s[1]) & ~c2``, which is ``s[0] ^ s[1]`` for either sign.
+     - the compression test on the RTL and on the final netlist (all 65,536 inputs in both laws), sign-off ``equiv``

@@ -77,6 +77,9 @@ if {[sta::endpoint_violation_count max] == 0 && [sta::endpoint_violation_count m
     puts "eco: $input meets setup, hold and capacitance: copied to $output unchanged"
     exit 0
 }
+if {[info exists ::env(ECO_CELLS_FIXED)] && $::env(ECO_CELLS_FIXED)} {
+    error "eco: $input misses setup, hold or capacitance, and a metal-only release may not add or resize cells"
+}
 rename_clashing_nets
 
 # placement before repair

@@ -76,10 +76,13 @@ proc cell_centre {inst} {
 }
 set complete [dict create]
 set found [dict create]
+set used_kinds [dict create]
+set used_cells {}
 set rows {}
 foreach cluster [lsort [dict keys $clusters]] {
     set members [dict get $clusters $cluster]
     set cluster_problems {}
+    set cluster_used 0
     set counts [dict create]
     foreach member $members {
         lassign $member kind inst
@@ -106,6 +109,13 @@ foreach cluster [lsort [dict keys $clusters]] {
         lassign [cell_centre $inst] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
+
+        # A spare is free with every input on its cluster's tie cells and its output open, and used with no input on
+        # a tie cell, every input driven and its output loaded. Anything between is a fault.
+        set tied_inputs {}
+        set logic_inputs {}
+        set driven_outputs {}
+        set cell_problems {}
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
@@ -116,29 +126,45 @@ foreach cluster [lsort [dict keys $clusters]] {
                 set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
                 if {$kind eq "tie"} {
                     if {![$net isDoNotTouch]} {
-                        lappend cluster_problems "tie net [$net getName] is not dont_touch"
+                        lappend cell_problems "tie net [$net getName] is not dont_touch"
                     }
                     if {$others > $::spare_tie_loads} {
-                        lappend cluster_problems "$pin drives $others loads, at most $::spare_tie_loads"
+                        lappend cell_problems "$pin drives $others loads, at most $::spare_tie_loads"
                     }
                 } elseif {$others > 0} {
-                    lappend cluster_problems "$pin drives [$net getName]"
+                    lappend driven_outputs "$pin drives [$net getName]"
                 }
                 continue
             }
             if {$net eq "NULL"} {
-                lappend cluster_problems "$pin is not connected"
+                lappend cell_problems "$pin is not connected"
                 continue
             }
             set tied 0
+            set driven 0
             foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal] && [string match spare_${cluster}_tie_* [[$driver getInst] getName]]} {
+                if {![$driver isOutputSignal]} continue
+                set driven 1
+                if {[string match spare_${cluster}_tie_* [[$driver getInst] getName]]} {
                     set tied 1
                 }
             }
-            if {!$tied} {
-                lappend cluster_problems "$pin is on [$net getName], not on a tie cell of its cluster"
+            if {$tied} {
+                lappend tied_inputs $pin
+                continue
             }
+            lappend logic_inputs "$pin is on [$net getName], not on a tie cell of its cluster"
+            if {!$driven && [llength [$net getBTerms]] == 0} {
+                lappend cell_problems "$pin is on [$net getName], which nothing drives"
+            }
+        }
+        if {$kind ne "tie" && [llength $tied_inputs] == 0 && [llength $logic_inputs] > 0 \
+                && [llength $driven_outputs] > 0 && [llength $cell_problems] == 0} {
+            incr cluster_used
+            dict incr used_kinds $kind
+            lappend used_cells [list $name [lindex [split [lindex $driven_outputs 0]] end]]
+        } else {
+            lappend cluster_problems {*}$cell_problems {*}$logic_inputs {*}$driven_outputs
         }
     }
     set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
@@ -147,22 +173,29 @@ foreach cluster [lsort [dict keys $clusters]] {
         lassign [cell_centre [lindex $member 1]] x y
         set spread [expr {max($spread, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
     }
-    if {[llength $cluster_problems] == 0} {
+    if {[llength $cluster_problems] == 0 && $cluster_used == 0} {
         dict set complete $cluster $centre
     }
     foreach problem $cluster_problems {
         lappend problems "cluster $cluster: $problem"
     }
-    lappend rows [list $cluster {*}$centre [llength $members] $spread \
-        [expr {[llength $cluster_problems] ? "incomplete" : "complete"}]]
+    if {[llength $cluster_problems] > 0} {
+        set state incomplete
+    } elseif {$cluster_used > 0} {
+        set state "$cluster_used used"
+    } else {
+        set state complete
+    }
+    lappend rows [list $cluster {*}$centre [llength $members] $spread $state]
 }
 
 # spares by kind
 set spare_cells 0
-puts [format "%-8s %-16s %12s %8s" kind cell "per cluster" found]
+puts [format "%-8s %-16s %12s %8s %6s %6s" kind cell "per cluster" found used left]
 dict for {kind plan} $planned {
     set count [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
-    puts [format "%-8s %-16s %12d %8d" $kind {*}$plan $count]
+    set used [expr {[dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]
+    puts [format "%-8s %-16s %12d %8d %6d %6d" $kind {*}$plan $count $used [expr {$count - $used}]]
     if {$kind ne "tie"} {
         incr spare_cells $count
     }
@@ -171,6 +204,10 @@ set ties [expr {[dict exists $found tie] ? [dict get $found tie] : 0}]
 puts [format "%d spare cells (%.2f%% of %d logic cells) and %d tie cells in %d clusters, %d complete, %d planned" \
     $spare_cells [expr {100.0 * $spare_cells / [llength $logic]}] [llength $logic] $ties [dict size $clusters] \
     [dict size $complete] $expected]
+puts [format "%d spares used, %d left" [llength $used_cells] [expr {$spare_cells - [llength $used_cells]}]]
+foreach entry $used_cells {
+    puts [format "used %s drives %s" {*}$entry]
+}
 puts [format "\n%-8s %9s %9s %6s %10s  %s" cluster x_um y_um cells spread_um state]
 foreach row $rows {
     lassign $row cluster x y cells spread state

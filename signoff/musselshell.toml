@@ -183,9 +183,9 @@ reason = "the interface's 10 pF board load lies above the 16 mA pads' Liberty ca
 figure = "power_mw"
 max = 12.5
 
-# release 1.2: a functional patch and spare cells on release 1.1's final database
+# release 1.3: a metal-only patch on release 1.2's final database
 [frozen]
 start = "build/base/flow/6_final.odb"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["_206027_", "spare_*_flop_0"]
-reason = "_206027_ (sg13g2_a21oi_1) formed u_dt_seq.pending_frame's next state in release 1.1 and has no load once the patched cone drives the register, so the patch removes it; spare_*_flop_0 are the 42 spare flip-flops of the spare clusters, added with their clock tied low, which clock_tree counts as added flip-flops"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 changes the mu-law compressor by moving pins of existing gates and connecting two spare cells, so every cell, its place and the masks from Metal5 up stay as in release 1.2"

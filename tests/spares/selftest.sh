@@ -62,10 +62,29 @@ if [ $result -ne 0 ] || ! grep -q "^spare_report: PASS" "$log"; then
     status=1
 fi
 for pattern in "^36 spare cells \(.* of 5 logic cells\) and 10 tie cells in 2 clusters, 2 complete, 2 planned$" \
-    "^flop +sg13g2_dfrbp_1 +1 +2$" "^tie +sg13g2_tielo +5 +10$" \
+    "^flop +sg13g2_dfrbp_1 +1 +2 +0 +2$" "^tie +sg13g2_tielo +5 +10 +0 +10$" \
     "^farthest logic cell _3_ at .* from cluster sa01, bound 300 um$"; do
     if ! grep -Eq "$pattern" "$log"; then
         echo "good: no line matching '$pattern' (see $log)"
+        status=1
+    fi
+done
+
+# A spare taken into the logic leaves its cluster in use and is no fault. The layout is too small to keep every logic
+# cell within the bound of the one complete cluster left, and that distance must be the only problem.
+database used $cases/used.def 1
+report used 2
+result=$?
+log=$work/used.log
+grep "^spare_report: \|spares used\|^used " "$log"
+if [ $result -eq 0 ] || ! grep -Eq "^spare_report: FAIL logic cell u_unit.flag.* stands .* from the nearest complete cluster, over 300 um$" "$log"; then
+    echo "used: spare report did not fail on the distance alone (see $log)"
+    status=1
+fi
+for pattern in "clusters, 1 complete, 2 planned$" "^1 spares used, 35 left$" "^used spare_sa00_inv_0 drives fix$" \
+    "^inv +sg13g2_inv_1 +4 +8 +1 +7$" "^sa00 .* 1 used$"; do
+    if ! grep -Eq "$pattern" "$log"; then
+        echo "used: no line matching '$pattern' (see $log)"
         status=1
     fi
 done
