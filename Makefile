@@ -430,6 +430,15 @@ macro-slack:
 	MODE=$(MODE) $(OPENROAD) flow/macro_slack.tcl 2>&1 | tee $(STAGE_LOG)/macro_slack_$(MODE).log
 	grep -q "^macro_slack: PASS" $(STAGE_LOG)/macro_slack_$(MODE).log
 
+# worst setup path of the compressor at sign-off's slow corner, a figure for the release records
+COMPRESSOR_SLACK_SIGNOFF ?= build/signoff/musselshell
+export COMPRESSOR_SLACK_SIGNOFF
+.PHONY: compressor-slack
+compressor-slack:
+	mkdir -p $(STAGE_LOG)
+	$(OPENROAD) scripts/compressor_slack.tcl 2>&1 | tee $(STAGE_LOG)/compressor_slack.log
+	grep -q "^compressor_slack: .* setup" $(STAGE_LOG)/compressor_slack.log
+
 # clock network on a flow database at the slow corner with placement parasitics
 CLOCK_REPORT_ODB ?= $(FLOW_WORK)/4_1_cts.odb
 export CLOCK_REPORT_ODB
