@@ -407,4 +407,5 @@ as planned.
      - The specification states the rule with the sign bit set for non-negative values and only the seven low bits
        inverted. A2 of the bit 7 gate is ``nand2(o[7], ~n[7])``, which is 1 whenever ``n[7]`` is 1. Pins B and C of the
        nand4 give ``(s[0] ^ s[1]) & ~c2``, which is ``s[0] ^ s[1]`` for either sign.
-     - the compression test on the RTL and on the final netlist (all 65,536 inputs in both laws), sign-off ``equiv``
+     - the compression test on the RTL and on the netlist written from the final database (all 65,536 inputs in both
+       laws, with the kit's cell models), sign-off ``equiv``; no simulation with back-annotated delays was run

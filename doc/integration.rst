@@ -190,15 +190,25 @@ core drops frames. A frame that arrives while turns remain is read by those turn
 channel's canceller and suppressor see every frame at most once and in order, and adaptation carries on from the frames
 that were processed. Release 1.1 could process one frame twice in this case.
 
+Law conversion
+--------------
+
+Sout carries the G.711 code of the processed sample in each channel's law, and Rout carries the Rin code unchanged.
+Compression follows the G.711 reference encoder in both laws, including the one's complement that it takes of a
+negative value (Musselshell-EC specification, Law conversion). Releases 1.0 to 1.2 took the two's complement of a
+negative mu-law value instead, so 508 of the 65,536 sample values were coded one step away from the reference encoder
+(-7291 as 0x22 in place of 0x23, and -4 to -1 as 0x7E in place of 0x7F). Release 1.3 codes every value as the
+reference encoder does. A-law codes are the same in every release.
+
 Spare cells
 -----------
 
-Release 1.2 holds 42 clusters of spare cells in the core, for a later fix that changes the metal layers alone. Their
+The core holds 42 clusters of spare cells, placed in release 1.2, for fixes that change the metal layers alone. Their
 plan, places and the reach of a fix through them are in the Musselshell-EC floorplan document, section Spare cells.
 Each cluster holds these 18 cells and the 5 tie cells of their inputs:
 
 =================== ============ ============ =====================================================
-cell                per cluster  in the die   state in release 1.2
+cell                per cluster  in the die   state of a free spare
 =================== ============ ============ =====================================================
 ``sg13g2_inv_1``    4            168          inputs tied low, output open
 ``sg13g2_nand2_1``  3            126          inputs tied low, output open
@@ -219,7 +229,28 @@ The spares are named ``spare_<cluster>_<kind>_<index>`` and their tie cells ``sp
 clusters ``na00`` to ``na09`` and ``nb00`` to ``nb09`` in channel N, ``sa00`` to ``sa09`` and ``sb00`` to ``sb09`` in
 channel S, and ``nbr`` and ``sbr`` in the bridge. They are in both netlists and in the GDS, draw leakage only (their
 inputs never switch), and are not in the scan chains, so a pattern generator should count them as
-untestable (Musselshell-EC test note). They carry no function: the die behaves as if they were absent.
+untestable (Musselshell-EC test note). A free spare carries no function.
+
+Release 1.3's metal-only fix of the mu-law compressor takes two spares of cluster ``na03``. Every other cluster is
+complete:
+
+=================================== ========================================================================
+clusters                            state in release 1.3
+=================================== ========================================================================
+``na00`` to ``na02``, ``na04`` to   complete, 18 free spares each
+``na09``
+``na03``                            ``spare_na03_xor2_0`` drives ``law_patch_magnitude0_n`` (``~(s[0] ^ sign)``,
+                                    the carry into bit 2 of the biased magnitude) and ``spare_na03_xnor2_0``
+                                    drives ``law_patch_biased1`` (``s[0] ^ s[1]``); 16 free spares, no
+                                    ``xor2_1`` or ``xnor2_1`` left
+``nb00`` to ``nb09``                complete, 18 free spares each
+``sa00`` to ``sa09``                complete, 18 free spares each
+``sb00`` to ``sb09``                complete, 18 free spares each
+``nbr``, ``sbr``                    complete, 18 free spares each
+=================================== ========================================================================
+
+The two used spares switch with the compressor's inputs and are in the power figures. The inputs of ``na03``'s other
+spares stay tied low, on tie nets that lost the four pins.
 
 Known limits
 ------------
