@@ -439,6 +439,14 @@ compressor-slack:
 	$(OPENROAD) scripts/compressor_slack.tcl 2>&1 | tee $(STAGE_LOG)/compressor_slack.log
 	grep -q "^compressor_slack: .* setup" $(STAGE_LOG)/compressor_slack.log
 
+# the metal and via masks in which the final GDS differs from the base's, fill included
+.PHONY: mask-diff
+mask-diff: $(FLOW_WORK)/6_final.gds $(PATCH_BASE)/6_final.gds
+	mkdir -p $(STAGE_LOG)
+	klayout -b -r scripts/mask_diff.py -rd before=$(PATCH_BASE)/6_final.gds -rd after=$(FLOW_WORK)/6_final.gds \
+		-rd threads=$(NUM_CORES) 2>&1 | tee $(STAGE_LOG)/mask_diff.log
+	grep -q "^mask_diff: .* masks changed" $(STAGE_LOG)/mask_diff.log
+
 # clock network on a flow database at the slow corner with placement parasitics
 CLOCK_REPORT_ODB ?= $(FLOW_WORK)/4_1_cts.odb
 export CLOCK_REPORT_ODB
