@@ -15,8 +15,8 @@ Outline
 ============================== =====================================================================================
 item                           value
 ============================== =====================================================================================
-die                            3,050 x 3,050 um, with seal ring and metal and active fill (run 33)
-core                           2,320.32 x 2,313.36 um, 5.37 mm2 (run 33)
+die                            3,050 x 3,050 um, with seal ring and metal and active fill (run 35)
+core                           2,320.32 x 2,313.36 um, 5.37 mm2 (run 35)
 pads                           48, twelve on each side, 80 x 180 um pad cells of the kit's 3.3 V I/O library
 bond pads                      70 x 70 um on TopMetal2, 191 um apart along each side, 70 um from the die edge
 metal layers                   signals on Metal2 to Metal5, the supply grid on TopMetal1 and TopMetal2
@@ -101,13 +101,13 @@ Power and IR drop
 ================================================= ============= ====================================================
 figure                                            value         run and source
 ================================================= ============= ====================================================
-standard-cell power, full load, typical corner    9.119 mW      run 33, ``scripts/idle_power.sh`` on the bench's
+standard-cell power, full load, typical corner    9.105 mW      run 35, ``scripts/idle_power.sh`` on the bench's
                                                                 sustained workload
-standard-cell power, idle, typical corner         0.405 mW      run 33, every channel disabled and frames running
-idle against full load                            4.4%          run 33, limit 15%
-power at full load, sign-off                      11.962 mW     run 33, sign-off ``power`` at typical, goal 12.5 mW
-of which the clock network                        3.111 mW      run 33, sign-off ``power``'s clock figure
-static IR drop per rail                           0.114%        run 33, sign-off ``ir`` passes (limit 3%)
+standard-cell power, idle, typical corner         0.405 mW      run 35, every channel disabled and frames running
+idle against full load                            4.5%          run 35, limit 15%
+power at full load, sign-off                      11.957 mW     run 35, sign-off ``power`` at typical, goal 12.5 mW
+of which the clock network                        3.111 mW      run 35, sign-off ``power``'s clock figure
+static IR drop per rail                           0.114%        run 35, sign-off ``ir`` passes (limit 3%)
 ================================================= ============= ====================================================
 
 The power figures cover the standard cells alone. They come from the activity of the bench's workload and idle runs on
@@ -255,18 +255,20 @@ spares stay tied low, on tie nets that lost the four pins.
 Known limits
 ------------
 
-These hold for run 33, the release run of release 1.2 (release 1.1's were those of run 29, and release 1.0's those of
-run 26).
+These hold for run 35, the release run of release 1.3 (release 1.2's were those of run 33, release 1.1's those of run
+29, and release 1.0's those of run 26).
 
 * Timing at the slow corner (1.08 V, 125 C, 5% on-chip variation) meets 104 MHz in every mode with 0.055 ns of
   setup slack at its worst endpoint (``u_canceller.align_base[0]`` to ``u_canceller.u_aligner.samples[23]``); hold has
   0.058 ns at its worst (``tdm_sin`` in the test modes). Output timing and port skew pass in every mode. At sign-off's
   slow corner ``tdm_sout``, ``tdm_rout`` and ``spi_miso`` are valid 8.148, 8.002 and 7.717 ns after their clock edge
-  at the pin (release 1.1: 8.148, 8.001 and 7.712 ns; release 1.0: 8.908, 8.712 and 8.088 ns), against the 12 ns
-  above.
+  at the pin (release 1.2: the same; release 1.1: 8.148, 8.001 and 7.712 ns; release 1.0: 8.908, 8.712 and 8.088 ns),
+  against the 12 ns above.
 * The three-state pads' board pins carry 10.25 pF (10 pF of board and 0.25 pF of the pad's own pin) against their
   Liberty tables, which end at 10 pF. Every other slew and capacitance limit is met.
 * The paths into and out of the macros keep at least 0.838 ns of setup slack at sign-off's slow corner and parasitics.
-* Idle standard-cell power is 4.4% of full load (0.405 of 9.119 mW), and the die takes 11.962 mW at full load.
+* Idle standard-cell power is 4.5% of full load (0.405 of 9.105 mW), and the die takes 11.957 mW at full load. The
+  full-load figures follow the bench's workload, whose codes changed with the compression rule: release 1.2's netlist
+  gives the same 9.105 mW on it.
 
-DRC found no marker and LVS found no difference in run 33's GDS.
+DRC found no marker and LVS found no difference in run 35's GDS.

@@ -5,6 +5,70 @@ A release hands Musselshell-EC, the 32-channel G.168 line echo canceller die on 
 the test house. It is one commit of the repository together with the views that ``make views`` builds from that
 commit's final database. Everything in it can be rebuilt from a clean checkout with the installed tools.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``0dbcb6f``. Its release run is run 35, ``make signoff NUM_CORES=10`` from a clean checkout of
+``0dbcb6f`` with an empty build folder, beside the locked limits, with no change to the checkout during the run
+(``runs/r35_release_1_3.rst``). It took 3 h 2 min: 77 minutes for ``make base`` (release 1.2's final database, built by
+the Makefile of ``f1f1ac0`` in a clone at that commit, which builds release 1.1 from ``ae3d302`` in turn), 17 for the
+synthesis of the fixed RTL, the patch, the repair round, fill, the GDS and the views, 77 for the sign-off run and 11
+for the project's own checks. The base is release 1.2's to the byte: ``make base`` checks ``6_final.odb`` and
+``6_final.v`` against run 33's MD5 sums.
+
+Release 1.3 makes mu-law compression follow the G.711 reference encoder, which takes the one's complement of a
+negative value (Musselshell-EC specification, Law conversion). Up to release 1.2, 508 of the 65,536 sample values were
+coded one step away from the reference encoder (Musselshell-EC integration notes, Law conversion). The fix is made in
+the metal layers alone on release 1.2's routed database (design review L1 to L10): 14 input pins of the compressor's
+gates move onto nets that release 1.2 already forms, the ``xor2`` and ``xnor2`` spares of cluster ``na03`` make the two
+missing terms of the low bits, three gates are left without a load with their inputs driven, and only the nets whose
+pins changed are routed again. No cell is added, removed, resized or moved, and the masks from Via4 up are release
+1.2's. The fix changes seven masks: Metal1 to Metal4 and Via1 to Via3. The constraints, the pads, the floorplan, the
+power grid and the clock trees are those of release 1.1.
+
+The design is not signed off in the sign-off command's terms: its verdict is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``. 28
+checks pass, lock, frozen (with the layers Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2), equiv and rtl
+(against the fixed RTL), slack (setup +0.055 ns at slow, hold +0.058 ns), clocks, drc, lvs, power, ir, gatesim and goals
+among them, and the only open items are the two 'tool:' rows of release 1.0, which the stand-in checks pass. ``signoff
+run signoff/musselshell.toml --release`` on the same checkout and build gave ``SIGNOFF FAIL``: 29 passed, frozen and
+lock among them; failed: routing and electrical, the two 'tool:' rows, which the release holds as failures; record
+passed (16 of 16) against the row that run 35's ``--record`` had written.
+
+=============================================== ========================== ==========================
+figure                                          release 1.2 (run 33)       release 1.3 (run 35)
+=============================================== ========================== ==========================
+cells added, removed, resized, moved (frozen)   997, 1, 0, 0               0, 0, 0, 0
+nets rerouted (frozen)                          286                        36
+masks changed                                   every layer                Metal1 to Metal4, Via1 to
+                                                                           Via3
+compressor paths, worst setup at slow           +0.164 ns                  +0.584 ns
+power at full load, sign-off, typical           11.962 mW                  11.957 mW (goal 12.5 mW)
+standard-cell power, full load and idle         9.119 and 0.405 mW, 4.4%   9.105 and 0.405 mW, 4.5%
+setup at slow, hold                             +0.055 ns, +0.058 ns       +0.055 ns, +0.058 ns
+macro paths at slow                             0.838 ns                   0.838 ns
+IR drop                                         0.114%                     0.114%
+spares used and left                            0 and 756                  2 and 754
+farthest logic cell from a complete cluster     258.55 um                  298.82 um (bound 300 um)
+=============================================== ========================== ==========================
+
+The 36 rerouted nets are the 30 whose pins the patch changes, the spares' two output nets, the three nets of the gates
+left without a load, and ``out_sample[10]``, a 1 um jog beside a changed gate (``runs/r35_release_1_3.rst``). The
+compression test (``tests/law_compress``) passes on release 1.3's final netlist on all 65,536 inputs of both laws and
+fails on release 1.2's RTL and final netlist on 508 mu-law inputs, as meant. The full-load power figures moved with
+the bench's workload, whose regenerated codes follow the new rule: release 1.2's netlist gives the same 9.105 mW on
+it. The overrun test still passes on the final netlist and fails on release 1.1's. The clock report's three misses of
+release 1.1 stay, and its own check fails on them, so ``make signoff`` ended with status 2. Every other project check
+passes.
+
+Open items of run 35 are those of runs 29 and 33 (``signoff/pending``), with the same figures: the three tri-state
+pads' pins at 10.25 pF against their tables' 10 pF, and the 24 bond-pad ports on TopMetal2. Tried again on release
+1.3's final database with both rows removed, sign-off failed on those alone.
+
+The commits after ``0dbcb6f`` add run 34's and run 35's records, two report targets with their scripts (``make
+compressor-slack`` and ``make mask-diff``, for the records' figures), these notes, the README, the integration notes,
+a design review row's wording and the reason text of the two open rows. None of them changes a flow stage or the
+sign-off configuration's checks, and the row in ``runs/signoff.csv`` is the one that the release run compared against.
+
 Release 1.2
 -----------
 

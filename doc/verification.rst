@@ -215,6 +215,9 @@ which a negative mu-law value took the negation of ``x >>> 2``.
    * - synthesised netlist of the fixed RTL (``build/flow/1_synth.v``)
      - ``make law-compress-gate LAW_NETLIST=...``
      - passes, build 6 s, run 18 s, and fails with ``+old_rule``
+   * - release 1.3's final netlist (run 35, and run 34's trial patch)
+     - own check ``law_compress_gate`` of ``make signoff``
+     - passes, 65,536 inputs of each law, none differ, build 5 s, run 19 s
    * - five mutants of the mu-law magnitude, bias and limit
      - ``make law-compress-mutants``
      - all five caught, 6 s
@@ -229,5 +232,6 @@ On release 1.2's RTL and on its final netlist the test prints the same lines::
 That the netlist matches the rule of release 1.2 on every input of both laws shows that the harness reads the
 compressor and not some other logic. The mutants are the old negation, no magnitude at all, a bias of 32 or 34 and a
 limit of 4095. A limit anywhere from 7903 to 8191 gives the same codes, because every biased magnitude from 7936 up
-lands on segment 7 and mantissa 15, so such a mutant cannot be caught and none is drawn. The test has not yet run on a
-final netlist of the fixed RTL.
+lands on segment 7 and mantissa 15, so such a mutant cannot be caught and none is drawn. On release 1.3's final netlist,
+the metal-only patch of release 1.2's, the test passes (run 35), and with ``+old_rule`` it fails on the same 508
+mu-law inputs (first -31612, 0x01 against the old rule's 0x00), with A-law unchanged.

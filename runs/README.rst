@@ -46,6 +46,7 @@ run   stage reached          WNS      TNS      hold    overflow   DRC   area (um
 33    make signoff, whole    +0.055   0.000    +0.058  0          0     1,014,544    r33_release_1_2.rst
 34    patch, sign-off, no    +0.055   0.000    +0.058  0          0     1,014,544    r34_patch_release_1_3.rst
       drc, lvs, power
+35    make signoff, whole    +0.055   0.000    +0.058  0          0     1,014,544    r35_release_1_3.rst
 ===== ====================== ======== ======== ======= ========== ===== ============ =======================
 
 Run 14's second row is its whole sign-off run, at the slow corner with sign-off's scaled wire capacitance; its hold
@@ -95,6 +96,10 @@ Run 34 is release 1.3's metal-only patch (``flow/law_patch.tcl``) on run 33's fi
 NUM_CORES=8`` in a scratch clone of ``0dbcb6f``'s working tree, with sign-off of the logic, timing and layout checks
 but ``drc``, ``lvs``, ``power`` and ``ir`` (``r34_patch_release_1_3.rst``): no cell added, removed, resized or moved,
 36 nets rerouted, and the compressor paths' worst setup at slow from +0.164 to +0.584 ns.
+
+Run 35 is ``make signoff NUM_CORES=10`` from a clean checkout of ``0dbcb6f`` beside the locked limits, the release run
+of release 1.3, with ``SIGNOFF OPEN`` (``r35_release_1_3.rst``, with its stage times): ``make base`` rebuilt run 33's
+final database and netlist with the same MD5 sums, and the patch gave run 34's database to the byte.
 
 Runs 05 and 06 are one pass on the same netlist. Run 05 is the CI flow, which stops at global placement before any
 repair, so its slack is the unrepaired figure. In run 06 the core is 2,260.32 x 2,294.46 um and the die 3,020 um
