@@ -107,7 +107,7 @@ A code is marked undefined (``xx`` in a case) when the chip's output does not fo
 Convergence
 -----------
 
-``python3 model/convergence.py`` runs one mu-law channe         l for 10 s with speech-like Rin at -15 dBm0 and an echo path at a
+``python3 model/convergence.py`` runs one mu-law channel for 10 s with speech-like Rin at -15 dBm0 and an echo path at a
 delay of 320 samples (40 ms) with an ERL of 6 dB, under the reset values of every register. ERLE is the ratio of Sin
 power to the canceller's residual power, and Sin/Sout includes the suppressor and the level controller. Each figure
 covers the 0.5 s that ends at the given time.
