@@ -86,7 +86,7 @@ The model takes the following rules, which the RTL must share:
   of near-end activity.
 * ``p_active`` in the decision of frame n is the value left by the channel's turn in frame n-1 (0 after a reset). The
   step used in frame n is computed from ``e(n-1)`` and ``P(n-1)`` with the ``MU``, ``DELTA`` and ``POWER_FLOOR`` of
-  frame n-1, and is 0 when ``P + DELTA * 256`` is 0.
+  frame n-1.
 * With ``SX_FLOOR = 0`` and ``Sx[k] = 0`` the coupling ratio ``r`` is 32767.
 * The level estimate ``L`` is updated with ALC disabled too.
 * A fresh channel's history is filled with the silence code of its law in the fresh frame.

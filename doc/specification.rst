@@ -240,10 +240,10 @@ new history code written             PASS+3
 step ready                           55 cycles after ``res_valid``
 ==================================== ===========================================================================
 
-``p_active`` used in a turn is the value left by the channel's previous turn, and is 0 after a reset. The step uses
-the ``MU``, ``DELTA`` and ``POWER_FLOOR`` of the frame whose ``e(n)`` it comes from. A zero denominator gives the
-saturated step of the error's sign. In the suppressor the ratio ``r`` is 32767 without a division when
-``Se[k] >= Sx[k]``, the gain ``G[k]`` is at most 15, and ``FB_SYN_SHIFT`` is 13.
+``p_active`` used in a turn is the value left by the channel's previous turn, and is 0 after a reset. The step uses the
+``MU``, ``DELTA`` and ``POWER_FLOOR`` of the frame whose ``e(n)`` it comes from. A zero denominator gives 32767 for an
+error of 0 or more and -32768 for a negative error, whatever ``MU``. In the suppressor the ratio ``r`` is 32767 without
+a division when ``Se[k] >= Sx[k]``, the gain ``G[k]`` is at most 15, and ``FB_SYN_SHIFT`` is 13.
 
 The sequencer takes a frame at ``frame_start``, sweeps channels 0 to 31 in cycles 1 to 32 and starts the first turn in
 cycle 34. ``frame_done`` comes with the last Sout write, and the next frame, the clearing of fresh flags and a BIST start

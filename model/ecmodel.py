@@ -219,8 +219,10 @@ class Musselshell:
         floor = settings["power_floor"] * 256
         channel.p_active = channel.power >= floor
         denominator = channel.power + settings["delta"] * 256
-        if channel.power < floor or denominator == 0:
+        if channel.power < floor:
             channel.step = 0
+        elif denominator == 0:
+            channel.step = 32767 if e >= 0 else -32768
         else:
             channel.step = min(max(divide(settings["mu"] * e * 64, denominator), -32768), 32767)
 
