@@ -9,29 +9,31 @@ Frame cycle budget
 ------------------
 
 A frame starts with the sweep, one cycle for each of the 32 channels. The turns follow back to back, each
-``TURN = 512/LANES + 8`` cycles long. The canceller's drain of the last turn and the suppressor's work on the last
-channel make up the tail.
+``TURN = 512/LANES + 8`` cycles long. The canceller's drain of the last turn and the suppressor's remaining work make up
+the tail.
 
-The suppressor must finish one channel's block within 8 x 136 = 1,088 cycles, the spacing of the four channels that have a
-block in the same frame at four lanes. Blocks then never queue, and the tail after the last residual is at most one block
-and one level-controller step.
+A suppressor block (analysis, 16 bands, synthesis and level control of one channel) takes 1,377 to 1,489 cycles in the
+workload test, and 1,713 to 1,738 when every band runs both of its divisions. The four channels that have a block in a
+frame are eight turns apart at full load, 1,088 cycles at four lanes and 2,112 at two. Their blocks therefore queue at
+four lanes, and with fewer channels enabled they can queue at two.
 
-======================================== ================ ================
-cycles from ``frame_start``              LANES = 4        LANES = 2
-======================================== ================ ================
-sweep                                    32               32
-32 turns                                 4,352            8,448
-drain of the last turn, about            10               10
-last block, at most                      1,088            1,088
-level control and Sout write, about      10               10
-end of processing                        5,492            9,588
-margin against 13,000                    7,508            3,412
-======================================== ================ ================
+========================================= ================ ================
+cycles from ``frame_start``               LANES = 4        LANES = 2
+========================================= ================ ================
+sweep                                     32               32
+32 turns                                  4,352            8,448
+end of processing, workload test          5,965 to 7,059   8,499 to 9,898
+end of processing, every band dividing    7,314 to 8,213   8,499 to 10,202
+margin against 12,930                     4,717            2,728
+========================================= ================ ================
 
-The drain, the block length and the last step are estimates until the bench reports ``FIGURE frame_cycles`` at full load.
-Note that 13,000 cycles take 124.995 us, 5 ns less than the frame of 1,024 periods of ``tdm_clk``. The frame's Sout and
-Rout words must be written before the next frame pulse takes the buffer, and ``frame_start`` comes about three core
-cycles after that pulse, so the usable limit is about 12,995 cycles.
+The figures come from the workload test (``+test=workload``, 40 frames) on release 1.3's RTL at each lane count. For the
+row with every band dividing, the two division conditions of the band sequence were reduced to the band step alone in a
+copy of the suppressor, and the margin is taken from that row.
+
+Note that 13,000 cycles take 124.995 us, 5 ns less than the frame of 1,024 periods of ``tdm_clk``. ``frame_start``
+follows the ``tdm_clk`` edge that samples ``tdm_fs`` by about 16 core cycles, and the frame must be complete before bit
+period 1020, so the usable limit is about 12,930 cycles.
 
 Memory maps
 -----------

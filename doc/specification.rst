@@ -54,10 +54,10 @@ cycles (136 at four lanes, 264 at two), and the next turn starts exactly ``TURN`
 channel gets no turn: the sequencer writes its Sin code to Sout and its Rin code to Rout. While BIST runs, no channel gets a
 turn and every channel's Sout carries its Sin code.
 
-After the canceller has finished a channel's turn, the suppressor processes the channel's residual. The frame's processing
-ends when the last turn and the suppressor's last channel have finished and the last Sout word is written. The number of
-core cycles from ``frame_start`` to that point is reported in ``FRAME_CYCLES``. At four lanes and full load it is
-``32 x 264`` plus the sweep and the suppressor's tail, about 10,000 at two lanes and 7,400 at four.
+After the canceller has finished a channel's turn, the suppressor processes the channel's residual. The frame's
+processing ends when the last turn and the suppressor's last channel have finished and the last Sout word is written.
+The number of core cycles from ``frame_start`` to that point is reported in ``FRAME_CYCLES``. At full load it is
+``32 x TURN`` plus the sweep and the suppressor's tail, which the frame cycle budget gives for each lane count.
 
 A ``frame_start`` that arrives before the end of processing is an overrun and sets ``FRAME_OVERRUN``. The read bank
 moves with every ``frame_start``, so a turn that starts after it reads the new frame. A frame handed over while turns
