@@ -29,14 +29,14 @@ mode         clocks                                   held                      
                                                       BIST running
 ``shift``    ``clk`` at 40 ns, into every domain      ``test_mode`` 1, ``scan_en`` 1     in the constraints
              through the test clock muxes
-capture      ``clk`` at 40 ns, into every domain      ``test_mode`` 1, ``scan_en`` 0     planned
+``capture``  ``clk`` at 40 ns, into every domain      ``test_mode`` 1, ``scan_en`` 0     in the constraints
              through the test clock muxes
 ============ ======================================== ================================== ===========================
 
 In capture the three domains are synchronous to each other, and the functional paths between them, which are false in
-``func``, become real single-cycle paths at 40 ns. None of the other modes times them, so a capture mode is planned in
-the constraints and in sign-off. Capture pulses are applied at the shift rate of 25 MHz, and the capture mode is timed
-at 40 ns.
+``func``, become real single-cycle paths at 40 ns. None of the other modes times them, so the capture mode has its own
+constraints and is signed off with the other modes. Capture pulses are applied at the shift rate of 25 MHz, and the
+capture mode is timed at 40 ns.
 
 Test clock muxes
 ----------------

@@ -163,8 +163,8 @@ note.
 Setup for operation
 -------------------
 
-The slot map and the laws may change only while the TDM port is held in reset, so the port is held in reset while they
-are written.
+The slot map and the laws change only while ``CONTROL`` bit 0 holds the TDM port in reset, and a channel's law only
+while the channel is disabled.
 
 ====== ============================================================================================================
 step   SPI access

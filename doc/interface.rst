@@ -80,19 +80,22 @@ address   name             access reset     fields
 0x00      ``ID``           RO     0xEC32    device identifier
 0x01      ``CONTROL``      RW     0x0000    bit 0 TDM port reset, bit 1 core datapath reset, bit 4 interrupt enable
                                             for BIST done, bit 5 interrupt enable for frame overrun
-0x02      ``BIST_START``   WO     0         writing bit 0 as 1 requests a BIST run
-0x03      ``STATUS``       RO     0         bit 0 BIST busy, bit 1 BIST done (cleared by a ``BIST_START`` write),
-                                            bit 2 BIST fail, bit 3 frame overrun (the flag of ``IRQ_STATUS`` bit 1),
-                                            bit 4 BIST request pending
+0x02      ``BIST_START``   WO     0         writing bit 0 as 1 requests a BIST run. A request written while ``CONTROL``
+                                            bit 1 is set is dropped. Reads 0.
+0x03      ``STATUS``       RO     0         bit 0 BIST busy, bit 1 BIST done (cleared by a ``BIST_START`` write with
+                                            bit 0 set), bit 2 BIST fail, bit 3 frame overrun (the flag of
+                                            ``IRQ_STATUS`` bit 1), bit 4 BIST request pending
 0x04      ``IRQ_STATUS``   RW1C   0         bit 0 BIST done, bit 1 frame overrun; ``irq`` is high while an enabled
                                             bit is set
-0x05      ``FRAME_CYCLES`` RO     0         core cycles of the last processed frame, saturating
+0x05      ``FRAME_CYCLES`` RO     0         core cycles of the last processed frame, saturating, cleared by the core
+                                            datapath reset
 0x06      ``BIST_MAP``     RO     0         bit i set when macro i failed: 0 to 7 ``coef_b0_lo``, ``coef_b0_hi``, ...
                                             ``coef_b3_hi``, 8 and 9 ``hist0``, ``hist1``, 10 ``ana``, 11 ``syn``
 0x08      ``ENABLE_LO``    RW     0         channel enables 0 to 15
 0x09      ``ENABLE_HI``    RW     0         channel enables 16 to 31
-0x0A      ``LAW_LO``       RW     0         law of channels 0 to 15, 1 for A-law
-0x0B      ``LAW_HI``       RW     0         law of channels 16 to 31
+0x0A      ``LAW_LO``       RW     0         law of channels 0 to 15, 1 for A-law, changed only while ``CONTROL`` bit 0
+                                            is set, and a channel's law only while the channel is disabled
+0x0B      ``LAW_HI``       RW     0         law of channels 16 to 31, changed as ``LAW_LO``
 0x0C      ``MU``           RW     0x4000    step size, 65536 is 1.0
 0x0D      ``DELTA``        RW     0x0100    regularisation, added as ``DELTA * 256``
 0x0E      ``POWER_FLOOR``  RW     0x0190    adaptation held off below ``POWER_FLOOR * 256``
@@ -104,7 +107,8 @@ address   name             access reset     fields
 0x14      ``ALC_CONTROL``  RW     0x0001    bit 0 level control enabled
 0x15      ``ALC_TARGET``   RW     0x0A00    target level
 0x16      ``ALC_NOISE``    RW     0x0100    level below which the gain is held
-0x20+c    ``SLOT_MAP[c]``  RW     0x0000    channel c: bit 7 mapped, bits 6:0 slot
+0x20+c    ``SLOT_MAP[c]``  RW     0x0000    channel c: bit 7 mapped, bits 6:0 slot, changed only while ``CONTROL`` bit 0
+                                            is set
 ========= ================ ====== ========= ==========================================================================
 
 Resets
@@ -112,8 +116,11 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released through a reset synchroniser in the core and TDM domains. It must be
 low for at least 500 ns with ``clk`` and ``tdm_clk`` running. The first SPI transfer may start 100 ns after ``rst_n``
-rises. While ``rst_n`` is low, ``tdm_sout`` and ``tdm_rout`` are in high impedance, ``irq`` and ``bist_fail`` are
-low, and no SPI transfer is accepted. ``spi_miso`` follows ``spi_cs_n`` alone: it is driven low while ``spi_cs_n`` is
-low, in reset too, and is in high impedance while ``spi_cs_n`` is high. The TDM port and core datapath resets
-(``CONTROL`` bits 0 and 1) hold their logic in reset while set. After a TDM port reset the first frame pulse starts reception, and the second hands a whole received frame to the core. After a core
-datapath reset every channel is fresh.
+rises. While ``rst_n`` is low, ``tdm_sout`` and ``tdm_rout`` are in high impedance, ``irq`` and ``bist_fail`` are low,
+and no SPI transfer is accepted. ``spi_miso`` follows ``spi_cs_n`` alone: it is driven low while ``spi_cs_n`` is low, in
+reset too, and is in high impedance while ``spi_cs_n`` is high. The TDM port and core datapath resets (``CONTROL`` bits
+0 and 1) hold their logic in reset while set. After a TDM port reset the first frame pulse starts reception, and the
+second hands a whole received frame to the core. ``tdm_fs`` is ignored at the first two rising edges of ``tdm_clk``
+after ``rst_n`` or ``CONTROL`` bit 0 is released, and can be at the third. After a core datapath reset every channel is
+fresh. The soft resets act at once and need no minimum length, because the two writes that set and clear one lie at
+least 1.3 us apart, more than the two ``tdm_clk`` periods of the TDM synchroniser.

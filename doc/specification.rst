@@ -57,12 +57,15 @@ turn and every channel's Sout carries its Sin code.
 After the canceller has finished a channel's turn, the suppressor processes the channel's residual. The frame's
 processing ends when the last turn and the suppressor's last channel have finished and the last Sout word is written.
 The number of core cycles from ``frame_start`` to that point is reported in ``FRAME_CYCLES``. At full load it is
-``32 x TURN`` plus the sweep and the suppressor's tail, which the frame cycle budget gives for each lane count.
+``32 x TURN`` plus the sweep and the suppressor's tail, which the frame cycle budget gives for each lane count. The tail
+after the last turn depends on the data, because a band's division is skipped where the ratio or the gain needs none,
+and is longer in a frame with fresh channels. A frame without turns, a BIST frame included, reports 33.
 
 A ``frame_start`` that arrives before the end of processing is an overrun and sets ``FRAME_OVERRUN``. The read bank
 moves with every ``frame_start``, so a turn that starts after it reads the new frame. A frame handed over while turns
 remain is therefore read by those turns and is never taken as a frame of its own. A frame handed over once every turn
-has started waits, and is taken when the current frame has ended. This holds in the cycle of a take too: a frame
+has started waits, and is taken when the current frame has ended, in the cycle after the canceller and suppressor are
+idle, at most about 45 core cycles after that frame's last Sout write. This holds in the cycle of a take too: a frame
 handed over in the cycle in which the waiting frame is taken replaces it, and the waiting frame is dropped. Each
 channel's canceller and suppressor state thus sees every frame at most once, and in the order of reception. In an
 overrun that lasts several frames, frames are dropped and go out as the silence code.
@@ -83,7 +86,8 @@ frame handed over after it clears.
 The TDM port reset (``CONTROL`` bit 0) clears the TDM-domain logic at once. While it is set, the outputs are in high
 impedance and no frame is handed over, and a frame already in the core is processed but never sent. After it clears, the
 first frame pulse starts reception, the second hands that whole frame to the core, and the mapped slots carry the
-silence code of their law until the first processed frame is sent.
+silence code of their law until the first processed frame is sent. A TDM port reset set after a frame pulse but before
+the core's ``frame_start``, about 16 core cycles after the edge that samples the pulse, cancels that handover.
 
 Sample arithmetic
 -----------------
@@ -246,18 +250,19 @@ error of 0 or more and -32768 for a negative error, whatever ``MU``. In the supp
 a division when ``Se[k] >= Sx[k]``, the gain ``G[k]`` is at most 15, and ``FB_SYN_SHIFT`` is 13.
 
 The sequencer takes a frame at ``frame_start``, sweeps channels 0 to 31 in cycles 1 to 32 and starts the first turn in
-cycle 34. ``frame_done`` comes with the last Sout write, and the next frame, the clearing of fresh flags and a BIST start
-also wait until the canceller and suppressor are idle. ``FRAME_OVERRUN`` is set when a ``frame_start`` arrives during
-the sweep or the turns. Such a ``frame_start`` is kept for the next take only when no turn remains to be started. A BIST
-run lasts 10,250 cycles (March C- with a solid background).
+cycle 34. ``frame_done`` comes with the last Sout write, and the next frame, the clearing of fresh flags and a BIST
+start also wait until the canceller and suppressor are idle. ``FRAME_OVERRUN`` is set when a ``frame_start`` arrives
+before the end of processing. Such a ``frame_start`` is kept for the next take only when no turn remains to be started.
+A BIST run lasts 10,250 cycles (March C- with a solid background).
 
 The TDM port hands a frame over at the frame pulse and transmits a frame only if the core has written it completely
-(``frame_done``) by bit period 1020 of the frame before. Otherwise the frame goes out as the silence code. The port takes the sweep's first write (Rout of channel 0) as
-the start of a frame's writes and counts only a ``frame_done`` that follows it, and a completed bank takes no more
-writes until the next handover. On an overrun, the turns that start after a handover read the new bank, so a frame's
-codes can come from two frames, each channel's from one. Such a frame is not sent unless it is completed in time. Channels
-that share a slot all receive it, and the lowest of them transmits. An unmapped channel reads the silence code of its
-law.
+(``frame_done``) by bit period 1020 of the frame before. Otherwise the frame goes out as the silence code. The port
+takes the sweep's first write (Rout of channel 0) as the start of a frame's writes and counts only a ``frame_done`` that
+follows it, and a completed bank takes no more writes until the next handover. On an overrun, the turns that start after
+a handover read the new bank, so a frame's codes can come from two frames, each channel's from one. The port counts a
+``frame_done`` only when the sweep's first write follows the last handover, so a frame whose codes come from two frames
+is never sent. Channels that share a slot all receive it, and the lowest of them transmits. An unmapped channel reads
+the silence code of its law.
 
 Fresh channels
 --------------
