@@ -164,7 +164,7 @@ Setup for operation
 -------------------
 
 The slot map and the laws change only while ``CONTROL`` bit 0 holds the TDM port in reset, and a channel's law only
-while the channel is disabled.
+while the channel is disabled and was disabled at the last ``frame_start``.
 
 ====== ============================================================================================================
 step   SPI access

@@ -94,7 +94,8 @@ address   name             access reset     fields
 0x08      ``ENABLE_LO``    RW     0         channel enables 0 to 15
 0x09      ``ENABLE_HI``    RW     0         channel enables 16 to 31
 0x0A      ``LAW_LO``       RW     0         law of channels 0 to 15, 1 for A-law, changed only while ``CONTROL`` bit 0
-                                            is set, and a channel's law only while the channel is disabled
+                                            is set, and a channel's law only while the channel is disabled and was
+                                            disabled at the last ``frame_start``
 0x0B      ``LAW_HI``       RW     0         law of channels 16 to 31, changed as ``LAW_LO``
 0x0C      ``MU``           RW     0x4000    step size, 65536 is 1.0
 0x0D      ``DELTA``        RW     0x0100    regularisation, added as ``DELTA * 256``
