@@ -327,6 +327,13 @@ gate-activity-selftest:
 spare-report-selftest:
 	bash tests/spares/selftest.sh
 
+# the suppressor's saturating steps: the unit bench's patterns against their generator, then six mutants of the limits
+# that the bench must fail and the bench's own saturation check failing on halved patterns
+.PHONY: suppressor-mutants
+suppressor-mutants:
+	python3 model/saturation_patterns.py --check
+	bash tests/unit/suppressor_mutants.sh
+
 # a frame handed over in the cycle in which the waiting frame is taken, on the RTL, on release 1.1's RTL (which must
 # fail with the repeated and the skipped frame) and on a final netlist
 .PHONY: overrun overrun-mutants overrun-release overrun-gate overrun-base
@@ -405,7 +412,7 @@ law-compress-base: $(PATCH_BASE)/6_final.gds
 gate-activity:
 	bash scripts/gate_activity.sh
 
-test: unit overrun overrun-mutants law-compress law-compress-mutants law-compress-release bist-fault long xprop \
+test: unit suppressor-mutants overrun overrun-mutants law-compress law-compress-mutants law-compress-release bist-fault long xprop \
     scan-selftest density-selftest route-layers-selftest utilization-selftest macro-slack-selftest pad-load-selftest \
     clock-report-selftest gate-activity-selftest spare-report-selftest
 

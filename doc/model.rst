@@ -8,20 +8,22 @@ code. It is written in Python 3 and needs only numpy.
 Organisation
 ------------
 
-====================== ==========================================================================================
-file                   contents
-====================== ==========================================================================================
-``g711.py``            G.711 expansion and compression of both laws, silence codes, and a check against decoded
-                       values of the G.711 tables and the specification's worked mu-law compressions
-``fb_tables.py``       the filterbank table ``A[k][m]``, ``FB_SYN_SHIFT``, the analysis and synthesis steps, the
-                       round-trip fidelity figures, and the generator of ``rtl/ec_fb_coef.v``
-``ecmodel.py``         the device: register file with reset values, frame counter, sequencer sweep and turns,
-                       adapt decision, canceller, suppressor, level controller, fresh channels, BIST frames and the
-                       two soft resets, and the reading, writing and checking of case folders
-``stimulus.py``        speech-like signals, tones, sparse echo paths and the G.711 encoding of the stimulus
-``make_cases.py``      the cases in ``tests/cases/``
-``convergence.py``     a long single-channel convergence run that prints ERLE over time
-====================== ==========================================================================================
+========================== ========================================================================================
+file                       contents
+========================== ========================================================================================
+``g711.py``                G.711 expansion and compression of both laws, silence codes, and a check against decoded
+                           values of the G.711 tables and the specification's worked mu-law compressions
+``fb_tables.py``           the filterbank table ``A[k][m]``, ``FB_SYN_SHIFT``, the analysis and synthesis steps, the
+                           round-trip fidelity figures, and the generator of ``rtl/ec_fb_coef.v``
+``ecmodel.py``             the device: register file with reset values, frame counter, sequencer sweep and turns,
+                           adapt decision, canceller, suppressor, level controller, fresh channels, BIST frames and the
+                           two soft resets, and the reading, writing and checking of case folders
+``stimulus.py``            speech-like signals, tones, sparse echo paths and the G.711 encoding of the stimulus
+``make_cases.py``          the cases in ``tests/cases/``
+``convergence.py``         a long single-channel convergence run that prints ERLE over time
+``saturation_patterns.py`` the periods in ``tests/cases/suppressor_saturation`` that take the suppressor's
+                           saturating steps past both limits in its unit bench
+========================== ========================================================================================
 
 ``ecmodel.Musselshell`` holds the state of all 32 channels. ``process`` takes the Rin and Sin codes of one input frame
 and returns its Sout and Rout codes, in the order of the chip: the frame counter increments, the enables and parameters

@@ -235,3 +235,50 @@ limit of 4095. A limit anywhere from 7903 to 8191 gives the same codes, because 
 lands on segment 7 and mantissa 15, so such a mutant cannot be caught and none is drawn. On release 1.3's final netlist,
 the metal-only patch of release 1.2's, the test passes (run 35), and with ``+old_rule`` it fails on the same 508
 mu-law inputs (first -31612, 0x01 against the old rule's 0x00), with A-law unchanged.
+
+Suppressor saturation
+---------------------
+
+The suppressor limits four results to -32768..32767 with ``sat16``: the band values of e and of x after analysis, the
+synthesis values and the overlap-add sums. The suppressor's unit bench (``tests/unit/ec_suppressor_tb.sv``) ends with
+48 frames on eight fresh channels with adaptation off and gain floor 0, so that every coupling factor stays at 32767.
+Their e and x repeat the 32-sample periods of ``tests/cases/suppressor_saturation``:
+
+============ ========= ======================================================================================
+pattern      channels  e and x
+============ ========= ======================================================================================
+A            3, 10     found by a hill-climbing search over the band path with a fixed seed, so that a synthesis
+                       value reaches 43,730
+B            12, 21    pattern A negated (``-v - 1``)
+C            25, 30    a full-scale 1500 Hz square wave on e and the same wave 1.2 rad later on x
+D            7, 16     the full-scale sign of band 0's table row on both, so that band 0 of x reaches 52,720 and
+                       its gain depends on the limit
+============ ========= ======================================================================================
+
+``model/saturation_patterns.py`` writes the periods and ``--check`` fails when the case file differs from it. The
+bench's reference counts every value past a limit, and the bench fails when any of the eight limits (four steps, two
+signs) is never passed. With ``+quiet_patterns`` the bench halves every pattern value. That run plays the first 48
+frames unchanged, and in it the analysis and synthesis steps pass no limit and the overlap-add passes each limit once.
+
+``tests/unit/suppressor_mutants.sh`` applies six mutants to ``rtl/ec_suppressor.v`` and runs the bench under Icarus
+on each: ``sat16`` without its value above 32767 (an empty statement in its place), ``sat16`` without its value below
+-32768, and each of the four steps taking its low 16 bits with no limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - run
+     - command
+     - result
+   * - unit bench, Icarus and Verilator
+     - ``make unit`` (``tests/unit/run_suppressor.sh``)
+     - passes, 1,290 output samples and 1,246 double-talk reads compared; past the limits: analysis of e 6 above and
+       3 below, analysis of x 6 and 4, synthesis 2 and 2, overlap-add 8 and 8; 88 s for its three runs
+   * - patterns against their generator, halved patterns, six mutants
+     - ``make suppressor-mutants``
+     - the case file matches; with halved patterns the bench fails on 6 of the 8 limits; all six mutants caught
+       (2 to 71 error lines each); 49 s
+
+The bench runs of ``design.json`` were not run with these mutants. The test checks the suppressor at its own ports,
+not at the chip's pins.

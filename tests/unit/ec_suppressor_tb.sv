@@ -5,6 +5,9 @@ module ec_suppressor_tb;
     localparam FRAMES = 48;
     localparam FB_SYN_SHIFT = 13;
     localparam SWEEP = 33;
+    // loud phase: channels 3 and 10 play pattern A, 12 and 21 pattern B, 25 and 30 pattern C, 7 and 16 pattern D
+    localparam LOUD_FRAMES = 48;
+    localparam [31:0] LOUD_SET = 32'h4221_1488;
 
     reg         clk = 1'b0;
     reg         rst_n = 1'b0;
@@ -97,6 +100,12 @@ module ec_suppressor_tb;
     integer dt_checks = 0;
     integer dt_contended = 0;
     bit     wrong_reference = 1'b0;
+    bit     quiet_patterns = 1'b0;
+    bit     loud_phase = 1'b0;
+    reg [15:0] loud_pattern [0:191];
+    // reference values past a limit of the suppressor's saturating steps, by step and limit (even: above 32767,
+    // odd: below -32768): analysis of e, analysis of x, synthesis, overlap-add
+    longint saturated [0:7];
 
     // reference state
     longint coef_table [0:15][0:31];
@@ -120,6 +129,14 @@ module ec_suppressor_tb;
         if (value < -32768)
             return -32768;
         return value;
+    endfunction
+
+    function automatic longint sat_step(input longint value, input int index);
+        if (value > 32767)
+            saturated[2 * index]++;
+        if (value < -32768)
+            saturated[2 * index + 1]++;
+        return sat16(value);
     endfunction
 
     function automatic longint signed16(input [15:0] value);
@@ -231,8 +248,8 @@ module ec_suppressor_tb;
                     sum_e += coef_table[k][m] * ref_eb[c][slot];
                     sum_x += coef_table[k][m] * ref_xb[c][slot];
                 end
-                ue = sat16(floor_shift(sum_e + (1 << 14), 15));
-                ux = sat16(floor_shift(sum_x + (1 << 14), 15));
+                ue = sat_step(floor_shift(sum_e + (1 << 14), 15), 0);
+                ux = sat_step(floor_shift(sum_x + (1 << 14), 15), 1);
                 pe = floor_shift(ue * ue, 15);
                 px = floor_shift(ux * ux, 15);
                 if (pe > 65535)
@@ -270,8 +287,8 @@ module ec_suppressor_tb;
                 v = 0;
                 for (int k = 0; k < 16; k++)
                     v += coef_table[k][m] * weighted[k];
-                v = sat16(floor_shift(v + (1 << (FB_SYN_SHIFT - 1)), FB_SYN_SHIFT));
-                ref_o[c][m] = sat16(ref_o[c][m] + v);
+                v = sat_step(floor_shift(v + (1 << (FB_SYN_SHIFT - 1)), FB_SYN_SHIFT), 2);
+                ref_o[c][m] = sat_step(ref_o[c][m] + v, 3);
             end
             for (int m = 0; m < 8; m++)
                 ref_q[c][m] = ref_o[c][m];
@@ -323,6 +340,27 @@ module ec_suppressor_tb;
             e = sat16(e + noise(12000));
         if ($urandom_range(40) == 0)
             x = ($urandom_range(1) != 0) ? 32767 : -32768;
+    endtask
+
+    // loud phase: the periods of tests/cases/suppressor_saturation, aligned so that each block of channel c ends on
+    // sample 7 of a period of eight; pattern B is pattern A negated (-v - 1), and +quiet_patterns halves every value
+    task automatic make_loud_sample(input int c, input int fc, output longint e, output longint x);
+        int     index;
+        int     base;
+        longint sign;
+        index = (fc - c + 7 + 512) % 32;
+        base = (c == 25 || c == 30) ? 64 : (c == 7 || c == 16) ? 128 : 0;
+        sign = (c == 12 || c == 21) ? -1 : 1;
+        e = sign * signed16(loud_pattern[base + index]);
+        x = sign * signed16(loud_pattern[base + 32 + index]);
+        if (sign < 0) begin
+            e = e - 1;
+            x = x - 1;
+        end
+        if (quiet_patterns) begin
+            e = floor_shift(e, 1);
+            x = floor_shift(x, 1);
+        end
     endtask
 
     // output and double-talk checks
@@ -434,6 +472,8 @@ module ec_suppressor_tb;
         gain_floor <= 4'($urandom_range(3));
         alc_enable <= ($urandom_range(5) != 0);
         alc_noise <= 16'(128 + $urandom_range(512));
+        if (loud_phase)
+            gain_floor <= 4'd0;
         @(negedge clk);
         start = cycle;
         repeat (SWEEP) @(negedge clk);
@@ -447,8 +487,13 @@ module ec_suppressor_tb;
                 res_valid <= 1'b0;
                 if (n > 0 && t == 4 + (frame * 7 + n * 3) % 11) begin
                     fresh = fresh_set[order[n - 1]] || !initialised[order[n - 1]];
-                    adapt = ($urandom_range(3) != 0);
-                    make_sample(order[n - 1], frame, e, x);
+                    if (loud_phase) begin
+                        adapt = 1'b0;
+                        make_loud_sample(order[n - 1], frame_count, e, x);
+                    end else begin
+                        adapt = ($urandom_range(3) != 0);
+                        make_sample(order[n - 1], frame, e, x);
+                    end
                     if (expected_valid[order[n - 1]]) begin
                         $display("ERROR frame %0d: channel %0d has two samples in flight", frame, order[n - 1]);
                         errors++;
@@ -505,7 +550,17 @@ module ec_suppressor_tb;
         reg [31:0] subset;
         reg [31:0] fresh_set;
         int        law_errors;
+        string     step_name;
         wrong_reference = $test$plusargs("wrong_reference");
+        quiet_patterns = $test$plusargs("quiet_patterns");
+        for (int i = 0; i < 8; i++)
+            saturated[i] = 0;
+        $readmemh("tests/cases/suppressor_saturation/patterns.hex", loud_pattern);
+        for (int i = 0; i < 192; i++)
+            if ($isunknown(loud_pattern[i])) begin
+                $display("ERROR loud pattern word %0d not read", i);
+                errors++;
+            end
         worst_cycles = '{0, 0};
         worst_tail = '{0, 0};
         for (int c = 0; c < 32; c++) begin
@@ -573,6 +628,26 @@ module ec_suppressor_tb;
             else
                 run_frame(frame, subset, fresh_set, 136, -1);
         end
+
+        // fresh channels with adaptation off and gain floor 0, so that the coupling factor stays at 32767
+        loud_phase = 1'b1;
+        for (int frame = FRAMES; frame < FRAMES + LOUD_FRAMES; frame++)
+            run_frame(frame, LOUD_SET, (frame == FRAMES) ? LOUD_SET : 32'd0, 136, -1);
+        $display("saturated: analysis of e %0d above, %0d below; analysis of x %0d above, %0d below", saturated[0],
+                 saturated[1], saturated[2], saturated[3]);
+        $display("saturated: synthesis %0d above, %0d below; overlap-add %0d above, %0d below", saturated[4],
+                 saturated[5], saturated[6], saturated[7]);
+        for (int i = 0; i < 8; i++)
+            if (saturated[i] == 0) begin
+                case (i / 2)
+                    0: step_name = "analysis of e";
+                    1: step_name = "analysis of x";
+                    2: step_name = "synthesis";
+                    default: step_name = "overlap-add";
+                endcase
+                $display("ERROR saturation: %0s never %0s the limit", step_name, i[0] ? "below" : "above");
+                errors++;
+            end
 
         $display("checked %0d output samples and %0d double-talk reads, %0d reads met an engine access to syn", checks,
                  dt_checks, dt_contended);
